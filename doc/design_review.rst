@@ -1,0 +1,163 @@
+Pelister-SR design review
+=========================
+
+The plan was reviewed before design work against the customer's requirements,
+by working concrete cases through it. Each finding below was shown with a
+failing case and has been fixed in the specification. A second reading of the
+plan gave findings S1 to S5. The last column names the testbench run
+(``+test=NAME`` of ``psr_top_tb``), model or flow run that covers the finding,
+and the state of that item.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Phase gating held only post-synaptic spikes. A cluster with an empty
+       reverse phase sends end-of-forward and end-of-reverse back to back, the
+       second marker counts in the forward phase, and another partition closes
+       the phase while this cluster is still sending. Next-step spikes sent
+       right after end-of-reverse are looked up during the reverse phase.
+     - high
+     - Each of the four cluster word types is accepted only in its own phase of
+       the current step, before that step's marker of the phase. Markers carry a
+       phase bit, and a repeated or wrong-phase marker is counted in
+       ``MARKER_ERR``.
+     - ``phase_errors``, the phase model
+   * - R2
+     - Chip-link end markers either deadlock (each chip waits for the other's
+       marker) or circulate. A round-robin merge lets one partition's marker
+       reach the remote chip ahead of another partition's events, and a remote
+       chip one phase ahead closes the local phase.
+     - high
+     - The chip-link output sends one marker after all four local markers.
+       Remote markers go to the partitions only, and the input closes after one
+       until the next forward phase. The link carries forward traffic only. A
+       disabled link issues its markers at once and drops what it is sent. The
+       enable is taken into use at step start.
+     - ``chiplink``, the phase model
+   * - R3
+     - A marker issued when end-of-forward is accepted overtakes a spike still
+       in the table read, and a destination reports done with the spike behind
+       the marker.
+     - medium
+     - The marker travels down the lookup pipeline, and down the inbound map
+       pipeline, as an ordinary word.
+     - ``latency``, ``phase_errors``, the phase model
+   * - R4
+     - At d = 0 the SRAM path multiplies by a 12-bit factor below 1.0 while the
+       forwarded path does not, so two increments one cycle apart give 2 and
+       five cycles apart give 1.
+     - medium
+     - The multiplier is bypassed whenever d = 0 on both paths. Entry 0 is unity
+       and is not stored.
+     - ``same_trace``, the trace model
+   * - R5
+     - After a router reset, ERROR stops while the partitions are still in reset
+       or in their init sweep, so an AHB write to a trace word is answered OKAY
+       and then cleared. Timestep and chip-link inputs accept words before the
+       partitions leave reset. No minimum reset length was given.
+     - high
+     - ``router_ready`` gates the bridge (ERROR while low, a waiting access ends
+       in ERROR) and the cluster, chip-link and timestep inputs. The minimum
+       reset length is four periods of the slower clock.
+     - ``reset``
+   * - R6
+     - Selecting a table for BIST while spikes flow switches the BIST enable
+       with the functional enable high, BIST on a bank during the init sweep
+       fails a good bank, and a separate BIST clock net leaves BIST reads
+       untimed.
+     - medium
+     - Static ``bist_mode`` stops functional access, inputs, sweep and scrub.
+       BIST enables are decoded only under ``bist_mode``, with one idle cycle
+       around a select change, both ports of a bank together, and one clock net
+       for ``A_CLK`` and ``A_BIST_CLK``.
+     - ``bist``, timing of the BIST paths in ``func``
+   * - R7
+     - A router reset asserted just before an edge during a table write moves
+       the macro's address and enables inside its hold window, so the write can
+       land on another word.
+     - medium
+     - The tables are undefined after a router reset and software reloads them.
+     - ``reset`` (reset during a table load, reload, traffic)
+   * - R8
+     - The listed units came to 31,000 to 39,000 cells against 76,500, and a
+       per-input queue made ``XBAR_DEPTH`` move only 1,900 cells over its range.
+     - high
+     - A queue for each of the 24 input and output pairs makes depth 8 about
+       10,000 cells and one step about 1,300. The partition is counted at its
+       first synthesis and its planned size corrected without added logic.
+     - first synthesis counts in the run records
+   * - R9
+     - The top's clock spurs to the partitions ran on Metal5, breaking the rule
+       of TopMetal1 trunks at the top.
+     - medium
+     - Double-width TopMetal1 legs with gaps in the spine's TopMetal1 straps,
+       fed from TopMetal2, and a via stack onto the partition's Metal5 clock
+       pin.
+     - trunk segment report on the routed top (not run yet)
+   * - R10
+     - Port buffers in the edge channels sit on Metal1 rails that no vertical
+       supply layer reaches, so the grid check fails.
+     - medium
+     - A TopMetal1 VDD and VSS pair runs down every channel that holds cells.
+     - grid and ir of the top (not run yet)
+   * - R11
+     - Turned maps in a 320 um spine left an 82 um strip for 370 map pins and
+       204 bus signals, and their turned supply pins ran parallel to Metal5.
+     - high
+     - The crossbar queues make the spine about 500 um, so the maps stand
+       unturned at its north end with 40 um corridors, and Metal5 straps cross
+       their supply pins.
+     - top floorplan and global route, macros and grid of the top (not run yet)
+   * - R12
+     - The trace write-back word needs 34 bits with a type field.
+     - medium
+     - The write-back output carries one kind of word and has no type field.
+     - interface document, every run that checks ``clu_tw``
+   * - S1
+     - A slow remote chip stalls the link while every local partition holds all
+       five forward markers, the sequencer runs reverse and scrub and opens the
+       next step, and a next-step event leaves on the link ahead of this step's
+       events and link marker.
+     - high
+     - The forward phase closes only when the chip-link output has also sent
+       its marker and the remote chip has accepted it, or the link is disabled.
+     - ``chiplink``, the phase model
+   * - S2
+     - A remote marker that arrives before the first local forward phase is
+       taken while no partition is in a forward phase, counted as an error and
+       lost, so the chips hang or slip a step.
+     - high
+     - With the link enabled, the chip-link input is ready only while the local
+       forward phase is open and its remote marker has not been accepted. It
+       starts closed after reset.
+     - ``chiplink``, the phase model
+   * - S3
+     - BIST leaves test patterns in the trace banks, which traffic then uses,
+       and an AHB table write during BIST is answered OKAY but never reaches
+       the SRAM.
+     - medium
+     - ``bist_mode`` may change only while ``rst_router_n`` is asserted, and
+       ``router_ready`` is low while it is high, so a full init sweep follows
+       every BIST session and AHB accesses get ERROR during it.
+     - ``bist``
+   * - S4
+     - After a fabric reset alone, the old access's response completes a new
+       AHB access.
+     - high
+     - After its reset the fabric half issues no request until the router
+       half's synchronized busy level, reset to busy, is low.
+     - ``reset``
+   * - S5
+     - An AHB write to a trace word is lost when an update of that word is in
+       flight, because the write lands between the update's read and write.
+     - medium
+     - For a trace access the trace unit stops issuing, drains its pipeline,
+       makes the access and resumes without forwarding older results.
+     - ``ahb_load``, the trace model
