@@ -276,13 +276,18 @@ Cluster input (``clu_in``)
      - 29 phase (0 end of forward, 1 end of reverse)
    * - 3
      - Malformed
-     - Accepted in any phase, dropped and counted in ``WORD_ERR``
+     - Taken while the input is open, dropped and counted in ``WORD_ERR``
 
-A spike and an end-of-forward marker are accepted only in the forward phase of
-the current step and before this cluster's end-of-forward marker. A post-synaptic
-spike and an end-of-reverse marker are accepted only in the reverse phase and
-before this cluster's end-of-reverse marker. Any other word waits at the input
-with ready low, and the words behind it wait too.
+The partition's ready is a register, so it cannot depend on the type of the
+word that waits. The input is open in the forward phase of the current step
+until this cluster's end-of-forward marker is taken, and in the reverse phase
+until its end-of-reverse marker is taken. The marker closes the input at the
+edge at which it is taken, so a cluster that sends its words in the specified
+order never has a word of the next phase taken early. A word that arrives out
+of order while the input is open (a post-synaptic spike in the forward phase,
+say) is taken into the two-word input buffer and waits there until its phase
+opens, and the words behind it wait too. A malformed word is taken, dropped and
+counted only while the input is open.
 
 Spike output (``clu_out``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -412,7 +417,11 @@ zero-wait OKAY. A transfer with ``ahb_hsize`` other than 2, with
 ``ahb_haddr[1:0]`` other than 0, or to an unmapped address gets ERROR. An ERROR
 response takes two cycles (``ahb_hresp`` high with ``ahb_hreadyout`` low, then
 both high). Every other access is held in wait states until the router side has
-done it, so writes are not posted and an OKAY write has taken effect.
+done it, so writes are not posted and an OKAY write has taken effect. Every
+mapped access, ``STATUS`` included, has at least one wait state, and a
+router-side access takes about 7 to 9 fabric cycles. ``ahb_hreadyout`` is low
+while the fabric reset is asserted and until the slave leaves its reset
+synchronizer, so no transfer in the first cycles after a fabric reset is lost.
 
 Bits 31:20 of ``ahb_haddr`` are not decoded.
 
@@ -620,13 +629,21 @@ Where requests meet
      - ``ts_start_ready`` stays low until the step has ended, and the request
        waits.
    * - A cluster word of the wrong phase
-     - It waits at the input with ready low until its phase opens.
+     - It waits, at the input or in the input buffer, until its phase opens.
+   * - A ``TRACE_INC`` or ``DECAY`` write while trace updates are in flight
+     - The order is free. An update issued around the write may use the old or
+       the new value.
    * - A malformed cluster or link word
      - Accepted, dropped and counted.
    * - A repeated or wrong-phase crossbar end marker
      - Counted in ``MARKER_ERR`` and not counted toward done.
    * - A ``CTRL`` write during a step
      - The new link enable is taken into use at the next step start.
+   * - A write to a counter in the cycle in which it counts
+     - The write wins and the counter reads 0.
+   * - A fabric reset during a router-side access
+     - A write may or may not take effect. Every later access waits until the
+       router half is idle.
    * - Two crossbar inputs that want one output in one cycle
      - Round-robin between the inputs of that output. Order is kept within
        each input and output pair, and between pairs it is free.

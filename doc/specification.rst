@@ -62,8 +62,9 @@ post-synaptic spikes and an end-of-reverse marker. The cluster input accepts
 spikes and end-of-forward only in the forward phase of the current step and
 before that step's end-of-forward, and post-synaptic spikes and end-of-reverse
 only in the reverse phase and before that step's end-of-reverse. Any other word
-waits at the input with ready low. This cannot deadlock, because the marker that
-closes a phase is always ahead of the words that wait for the next one.
+waits until its phase opens (the interface document gives the detail of the
+registered ready). This cannot deadlock, because the marker that closes a phase
+is always ahead of the words that wait for the next one.
 
 An accepted marker travels down the lookup pipeline as an ordinary word with no
 table read, so it leaves the partition behind every event accepted before it.
