@@ -23,6 +23,7 @@ module psr_chiplink (
 
     input  logic [1:0]  phase,
     input  logic        link_enable,
+    input  logic        link_enable_cfg,
     input  logic        router_ready,
     input  logic        bist_mode,
     output logic        link_done,
@@ -277,10 +278,14 @@ module psr_chiplink (
             remote_marker_seen <= remote_marker_seen_next;
 
             // Close after the remote marker until the next forward phase opens
+            // A link enable that is written but not yet in use keeps the input closed, so a
+            // remote marker sent before the first enabled step waits on the link.
             if (!router_ready || bist_mode) begin
                 chiplink_in_ready <= 1'b0;
-            end else if (!link_enable) begin
+            end else if (!link_enable && !link_enable_cfg) begin
                 chiplink_in_ready <= 1'b1;
+            end else if (!link_enable) begin
+                chiplink_in_ready <= 1'b0;
             end else begin
                 chiplink_in_ready <= (phase == PhaseForward) && !remote_marker_seen_next && !in_skid_valid_next;
             end

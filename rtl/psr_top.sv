@@ -413,6 +413,7 @@ module psr_top #(
         .xout_data         (xbar_out_data[159:128]),
         .phase             (seq_phase),
         .link_enable       (link_enable),
+        .link_enable_cfg   (link_enable_cfg),
         .router_ready      (router_ready),
         .bist_mode         (part_bist_mode),
         .link_done         (link_done),

@@ -1,0 +1,64 @@
+# Pelister-SR
+
+SIGNOFF ?= signoff
+CORES ?= 4
+
+.PHONY: all test ci-test model-test lint bench bench-part early reset-sim reset-sim-bad signoff signoff-part signoff-top clean
+
+all: place-part
+
+include flow/flow.mk
+include model/murphi/model.mk
+
+# Reference model
+model-test:
+	@echo "test: reference model"
+	python3 -m pytest -q tests
+
+# Lint
+lint:
+	@echo "lint: psr_top with Verilator"
+	verilator --lint-only -Wall -Wno-fatal --top-module psr_top $(sort $(wildcard rtl/*.sv)) \
+		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+		tb/cell_model_sg13g2_slgcp_1.v -DFUNCTIONAL
+
+# Bench through the sign-off tool
+bench:
+	$(SIGNOFF) run signoff/psr_top.toml --only lock,design,bench -j $(CORES) --out build/signoff/psr_top.bench
+
+bench-part:
+	$(SIGNOFF) run signoff/psr_part.toml --only lock,design,bench -j $(CORES) --out build/signoff/psr_part.bench
+
+# Constraints before routing
+early: place-part synth-top
+	$(SIGNOFF) run signoff/psr_part.toml --early build/psr_part/4_place.odb -j $(CORES)
+	$(SIGNOFF) run signoff/psr_top.toml --early $(TOP_NETLIST) -j $(CORES)
+
+# Four-state reset simulation
+reset-sim:
+	scripts/reset_sim.sh
+
+reset-sim-bad:
+	@echo "reset-sim: an unapplied router reset must fail"
+	! scripts/reset_sim.sh --bad no_router
+
+# Continuous integration
+ci-test: model-test bench bench-part ci-flow check-floorplan check-floorplan-bad early reset-sim reset-sim-bad
+
+test: ci-test
+
+# Full sign-off of both levels
+signoff-part:
+	$(SIGNOFF) run signoff/psr_part.toml -j $(CORES)
+
+signoff-top:
+	$(SIGNOFF) run signoff/psr_top.toml -j $(CORES)
+
+signoff: signoff-part signoff-top
+
+clean:
+	rm -rf build/psr_part build/psr_top build/grade build/signoff
