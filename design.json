@@ -56,6 +56,7 @@
   "spec": "doc/specification.rst",
   "model": "model/psr_model.py",
   "macros": [
+    "psr_part",
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
