@@ -287,7 +287,10 @@ order never has a word of the next phase taken early. A word that arrives out
 of order while the input is open (a post-synaptic spike in the forward phase,
 say) is taken into the two-word input buffer and waits there until its phase
 opens, and the words behind it wait too. A malformed word is taken, dropped and
-counted only while the input is open.
+counted only while the input is open. A word out of order also holds back this
+cluster's own end marker, so the phase cannot close, and only a router reset
+clears the partition. A cluster must therefore send its words in the
+specified order.
 
 Spike output (``clu_out``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

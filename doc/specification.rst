@@ -97,9 +97,11 @@ between steps.
 
 With the link enabled, the chip-link input is ready only while the local forward
 phase is open and the remote chip's marker of this step has not been accepted.
-It starts closed after reset. While a link enable is written to ``CTRL`` but not
-yet in use, the input is closed too, so words that a remote chip sends before
-the first enabled step wait on the link. An inbound event indexes the inbound map, which
+After a router reset ``CTRL`` is 0 and the link is disabled. While a link
+enable is written to ``CTRL`` but not yet in use, the input is closed, so words
+that a remote chip sends before the first enabled step wait on the link. A
+link that is disabled by a write during an enabled step keeps the enabled
+rules until the next step start. An inbound event indexes the inbound map, which
 gives a partition mask and an axon group, and is sent to those partitions as a
 forward event from source 4. The remote marker travels down the inbound map
 pipeline like an event and goes to the four partitions. After accepting it, the

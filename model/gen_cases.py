@@ -127,16 +127,12 @@ def cluster_stream(step_plan):
     entries = []
     words = []
     for cluster, (spikes, posts) in enumerate(step_plan):
-        sent = []
-        for neuron, gap in spikes:
-            entries.append((cluster, gap, m.spike_in(neuron)))
-            sent.append(m.spike_in(neuron))
-        entries.append((cluster, 0, m.end_forward()))
-        for neuron, gap in posts:
-            entries.append((cluster, gap, m.post_in(neuron)))
-            sent.append(m.post_in(neuron))
-        entries.append((cluster, 0, m.end_reverse()))
-        words.append(sent)
+        sent = [(gap, m.spike_in(neuron)) for neuron, gap in spikes]
+        sent.append((0, m.end_forward()))
+        sent += [(gap, m.post_in(neuron)) for neuron, gap in posts]
+        sent.append((0, m.end_reverse()))
+        entries += [(cluster, gap, word) for gap, word in sent]
+        words.append([word for _, word in sent])
     return entries, words
 
 

@@ -82,6 +82,10 @@ def link_marker():
     return 2 << 30
 
 
+class StepBlocked(Exception):
+    """A step that cannot end, because an input waits on a word that never comes."""
+
+
 def forward_entry(mask, group, link_index):
     return (mask & 0x1F) | ((group & 0x3FF) << 5) | ((link_index & 0xFF) << 15)
 
@@ -224,6 +228,31 @@ class Partition:
             self.rev_count = 0
 
 
+def cluster_phases(words):
+    """Split the words that one cluster sends in one step into those its input takes in the
+    forward phase and in the reverse phase. Raise StepBlocked when a word out of order would
+    wait in the input buffer, or a marker is missing."""
+    phases = ([], [])
+    phase = 0
+    for word in words:
+        kind = word >> 30
+        if phase == 2:
+            raise ValueError("word %08x follows end-of-reverse" % word)
+        if kind == CLU_MALFORMED:
+            phases[phase].append(word)
+        elif kind == CLU_MARKER:
+            if (word >> 29) & 1 != phase:
+                raise StepBlocked("marker %08x waits in the input buffer" % word)
+            phase += 1
+        elif kind == (CLU_SPIKE if phase == 0 else CLU_POST):
+            phases[phase].append(word)
+        else:
+            raise StepBlocked("word %08x waits in the input buffer" % word)
+    if phase < 2:
+        raise StepBlocked("end-of-%s never arrives" % ("forward" if phase == 0 else "reverse"))
+    return phases
+
+
 class StepResult:
     def __init__(self):
         # out[destination][source] lists the words of one source and destination pair in order
@@ -243,9 +272,17 @@ class Router:
         self.inbound = {}
         self.outbound = {}
         self.ctrl = 0
+        self.link_in_use = 0
         self.link_err = 0
         self.step = 0
         self.ready = True
+
+    def link_idle(self, words):
+        """Words sent on the chip link while no step runs. Return those that wait on the link.
+        They are dropped only when the link is disabled and no enable waits for the next step."""
+        if self.link_in_use or self.ctrl:
+            return list(words)
+        return []
 
     # AHB-Lite access at the ports
 
@@ -298,32 +335,40 @@ class Router:
     # One timestep at transaction level
 
     def run_step(self, cluster_words, link_words=()):
-        """Run one step. cluster_words[c] holds the words that cluster c sends in this step,
-        in order. Returns a StepResult. Groups reaching one destination from several sources
-        take their tags in source order, although the router leaves that order free."""
+        """Run one step. cluster_words[c] holds every word that cluster c sends in this step,
+        in order and with both markers. link_words holds the remote chip's words of this step,
+        ending with its marker when the link is in use. Returns a StepResult. Groups reaching one
+        destination from several sources take their tags in source order, although the router
+        leaves that order free."""
         result = StepResult()
         stamp = self.step % 16
-        link_enabled = self.ctrl & 1
+        self.link_in_use = self.ctrl & 1
+        phases = [cluster_phases(words) for words in cluster_words]
+        link_words = list(link_words)
+        if self.link_in_use:
+            if link_marker() not in link_words:
+                raise StepBlocked("the remote chip's marker never arrives")
+            if link_words.index(link_marker()) != len(link_words) - 1:
+                raise ValueError("link words follow the remote marker")
 
         for part in self.parts:
             result.markers[part.index].append(step_marker(STEP_START, self.step))
 
         # forward phase
-        for source, words in enumerate(cluster_words):
+        for source, (words, _) in enumerate(phases):
             for word in words:
-                kind = word >> 30
-                if kind == CLU_MALFORMED:
+                if word >> 30 == CLU_MALFORMED:
                     self.parts[source].word_err = min(self.parts[source].word_err + 1, 0xFFFF)
-                elif kind == CLU_SPIKE:
-                    self.parts[source].fwd_count += 1
-                    mask, group, index = unpack_forward(self.parts[source].forward[word & 0x1FF])
-                    for dest in range(4):
-                        if mask >> dest & 1:
-                            result.out[dest][source].append(spike_out(source, group))
-                            self.parts[dest].increment(group, stamp)
-                    if mask >> 4 & 1 and link_enabled:
-                        result.link[source].append(self.outbound[index] & 0x3FFFFFFF)
-        if link_enabled:
+                    continue
+                self.parts[source].fwd_count += 1
+                mask, group, index = unpack_forward(self.parts[source].forward[word & 0x1FF])
+                for dest in range(4):
+                    if mask >> dest & 1:
+                        result.out[dest][source].append(spike_out(source, group))
+                        self.parts[dest].increment(group, stamp)
+                if mask >> 4 & 1 and self.link_in_use:
+                    result.link[source].append(self.outbound[index] & 0x3FFFFFFF)
+        if self.link_in_use:
             for word in link_words:
                 kind = word >> 30
                 if kind == 0:
@@ -339,9 +384,10 @@ class Router:
             result.markers[part.index].append(step_marker(FORWARD_DONE, self.step))
 
         # reverse phase
-        for source, words in enumerate(cluster_words):
+        for source, (_, words) in enumerate(phases):
             for word in words:
-                if word >> 30 != CLU_POST:
+                if word >> 30 == CLU_MALFORMED:
+                    self.parts[source].word_err = min(self.parts[source].word_err + 1, 0xFFFF)
                     continue
                 neuron = word & 0x1FF
                 self.parts[source].rev_count += 1

@@ -3,6 +3,7 @@
 #
 # Usage: scripts/reset_sim.sh [--bad no_router|no_fabric]
 # With --bad, one reset is left unapplied and the check must fail.
+# RESET_SIM_DIR moves the output folder.
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -12,7 +13,7 @@ if [ "${1:-}" = "--bad" ]; then
 fi
 
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-out=build/bench/reset_sim
+out=${RESET_SIM_DIR:-build/bench/reset_sim}
 mkdir -p "$out"
 
 echo "reset_sim: compiling psr_top with Icarus Verilog"

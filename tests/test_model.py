@@ -140,11 +140,67 @@ def test_step_forward_and_reverse():
     router.ahb(True, 0x50800 + 4 * 7, m.reverse_entry(0x1, 4, 4))
     router.ahb(True, 0x01400 + 4 * 2, 0x2ABCDEF0)
     router.ahb(True, 0x00100, 1)
-    words = [[], [m.spike_in(5), m.end_forward(), m.post_in(7), m.end_reverse()], [], []]
-    result = router.run_step(words)
+    idle = [m.end_forward(), m.end_reverse()]
+    words = [idle, [m.spike_in(5), m.end_forward(), m.post_in(7), m.end_reverse()], idle, idle]
+    result = router.run_step(words, [m.link_marker()])
     assert result.out[0][1] == [m.spike_out(1, 9), m.header_out(1, 7, 4, 4, 0)]
     assert result.out[1][1] == [m.spike_out(1, 9)]
     assert result.link[1] == [0x2ABCDEF0]
     # group 9 is the odd half of word 4, incremented once in step 0
     assert result.writeback[0] == [m.writeback(0, 0, False, 256, 0), m.writeback(0, 1, True, 0, 0)]
     assert router.parts[1].fwd_count == 1 and router.parts[1].rev_count == 1
+
+
+def test_malformed_words_counted_in_either_phase():
+    router = m.Router()
+    idle = [m.end_forward(), m.end_reverse()]
+    words = [[0xC0000001, m.end_forward(), 0xFFFFFFFF, m.end_reverse()], idle, idle, idle]
+    router.run_step(words)
+    assert router.parts[0].word_err == 2
+    assert router.parts[0].fwd_count == 0 and router.parts[0].rev_count == 0
+
+
+def test_word_out_of_order_blocks_the_step():
+    forward, reverse = m.cluster_phases([m.spike_in(1), 0xC0000000, m.end_forward(), m.post_in(2), m.end_reverse()])
+    assert forward == [m.spike_in(1), 0xC0000000]
+    assert reverse == [m.post_in(2)]
+    for words in ([m.post_in(2), m.end_forward(), m.end_reverse()],
+                  [m.end_reverse(), m.end_forward()],
+                  [m.end_forward(), m.spike_in(1), m.end_reverse()],
+                  [m.spike_in(1), m.end_forward()]):
+        try:
+            m.cluster_phases(words)
+        except m.StepBlocked:
+            continue
+        raise AssertionError("%s did not block" % [hex(word) for word in words])
+
+
+def test_link_input_between_steps():
+    router = m.Router()
+    idle = [[m.end_forward(), m.end_reverse()]] * 4
+    early = [0x00000003, m.link_marker()]
+    # disabled and nothing pending: every word is dropped
+    assert router.link_idle(early) == []
+    # an enable written but not yet in use closes the input
+    router.ahb(True, 0x00100, 1)
+    assert router.link_idle(early) == early
+    router.ahb(True, 0x01000 + 4 * 3, m.inbound_entry(0x2, 77))
+    result = router.run_step(idle, early)
+    assert result.out[1][m.LINK_SOURCE] == [m.spike_out(m.LINK_SOURCE, 77)]
+    # a disable written during an enabled step keeps the input closed until the next step
+    router.ahb(True, 0x00100, 0)
+    assert router.link_idle(early) == early
+    result = router.run_step(idle, early)
+    assert result.out[1][m.LINK_SOURCE] == [] and not result.link_marker
+    assert router.link_idle(early) == []
+
+
+def test_enabled_link_needs_the_remote_marker():
+    router = m.Router()
+    router.ahb(True, 0x00100, 1)
+    idle = [[m.end_forward(), m.end_reverse()]] * 4
+    try:
+        router.run_step(idle, [])
+    except m.StepBlocked:
+        return
+    raise AssertionError("an enabled step ended without the remote marker")
