@@ -276,8 +276,8 @@ SRAMs, clock gates and synchronizers sit behind the wrappers
 The crossbar accepts a multicast word only when every destination queue has
 room, and writes it to all of them at once. Because every input and output pair
 has its own queue, one busy output never blocks traffic between other pairs.
-``XBAR_DEPTH`` is 8 and may be set from 6 to 12, which moves the top by about
-1,300 cells a step.
+``XBAR_DEPTH`` may be set from 6 to 12 and is 6, the depth that brings the
+top nearest its planned size (see Size).
 
 Memories
 --------
@@ -534,43 +534,39 @@ density in every grid segment stays within the kit's DC limits.
 Size
 ----
 
-The partition is planned at 16,000 cells and four SRAMs, the top at 12,500 cells
-and two SRAMs, 76,500 cells in all. The partition is counted at its first
-synthesis and its planned size is corrected then, without adding logic.
-``XBAR_DEPTH`` sets the top.
+The plan put the partition at 16,000 cells and four SRAMs and the top at
+12,500 cells and two SRAMs, 76,500 cells in all. The first synthesis counted
+both levels (ORFS synthesis, buffers and tie cells left out):
 
-Model checking
---------------
+.. list-table::
+   :header-rows: 1
 
-The phase protocol and the trace pipeline were model-checked in Murphi before
-their RTL was written (Protocol models, in ``model/murphi``; run with ``make
-model``). The phase model has two partitions, the chip-link port and a remote
-chip that can run one step ahead, with crossbar queues and link FIFOs of depth
-2. The trace model has two words, one in each bank, and follows the pipeline
-cycle by cycle. Both pass, and each of four faulty variants (``make
-model-faults``) is caught.
+   * - Level
+     - Planned
+     - First synthesis
+     - Corrected plan
+   * - ``psr_part``
+     - 16,000
+     - 7,171 (1,407 flip-flops)
+     - 7,200
+   * - ``psr_top``, ``XBAR_DEPTH`` 8
+     - 12,500
+     - 17,390 (6,572 flip-flops)
+     -
+   * - ``psr_top``, ``XBAR_DEPTH`` 6
+     - 12,500
+     - 13,860
+     - 13,900
+   * - ``psr_top``, ``XBAR_DEPTH`` 12
+     - 12,500
+     - 23,998
+     -
 
-The models settled these points of this specification:
-
-- The chip-link input is a register that opens when the forward phase opens
-  and closes when the remote marker is taken, and it is closed at reset.
-  With it open at reset, a remote event is delivered outside its step.
-- The forward phase may close only once the remote chip has taken the link
-  marker. Without that condition a step closes with no link marker sent.
-- With the link disabled, the chip-link output is done once it holds all
-  local end-of-forward markers. Reporting done when the forward phase opens
-  leaves a stale marker in a queue that a later enabled step would count.
-- The forwarding must cover the commands of the three cycles before a read.
-  With two, a read captured at the edge of an older write sees the old word.
-- A configuration access to a trace word must wait for the pipeline to
-  drain, otherwise a read misses an update in flight and a write is
-  overwritten by it. With exactly three cycles of forwarding, no result from
-  before the access can reach a command after it.
-
-The models leave out the scrub phase as a phase of its own (it is folded
-into the end of the reverse phase), changes of the link enable between
-steps, decay arithmetic (a trace is halved whenever its stamp is behind the
-step), and values beyond 0 to 3. The bench covers each counterexample: an
-early remote marker and a stalled link in ``chiplink``, increments three
-cycles apart in ``same_trace``, and trace accesses during updates in
-``ahb_load``.
+The partition's units need less than half of the planned logic, and its
+planned size is corrected to 7,200 cells without adding logic. One step of
+crossbar depth moves the top by about 1,700 cells, not 1,300, and depth 6 is
+the nearest to the planned top. The router then has about 42,700 cells in all.
+The locked cell ceilings (32,000 for the partition and 25,000 for the top) are
+unchanged. The partition core at 54% is 923.0 x 1,015.1 um, and the top die
+2,440.3 x 2,090.3 um with a 554.2 um spine (placement run of the first full
+synthesis).

@@ -30,8 +30,8 @@ module psr_lookup (
     input  logic        fwd_bist_men,
     input  logic        rev_bist_en,
     input  logic        rev_bist_men,
-    output logic [31:0] fwd_dout,
-    output logic [31:0] rev_dout
+    output logic [31:0] fwd_pin_data,
+    output logic [31:0] rev_pin_data
 );
 
     localparam logic [1:0] TYPE_SPIKE = 2'd0;
@@ -56,6 +56,8 @@ module psr_lookup (
     logic        cfg_read1;
     logic [31:0] fwd_data;
     logic [31:0] rev_data;
+    logic [31:0] fwd_dout;
+    logic [31:0] rev_dout;
 
     logic        stage1_valid;
     logic [1:0]  stage1_type;
@@ -164,14 +166,14 @@ module psr_lookup (
 
     psr_clock_gate u_fwd_data_gate (
         .clk        (clk),
-        .enable     (fwd_read),
+        .enable     (fwd_read || bist_active),
         .test_enable(scan_en),
         .gated_clk  (fwd_data_clk)
     );
 
     psr_clock_gate u_rev_data_gate (
         .clk        (clk),
-        .enable     (rev_read),
+        .enable     (rev_read || bist_active),
         .test_enable(scan_en),
         .gated_clk  (rev_data_clk)
     );
@@ -198,6 +200,10 @@ module psr_lookup (
     end
 
     assign cfg_rdata = cfg_table ? rev_data : fwd_data;
+
+    // BIST reads share the pin registers, which load every cycle in BIST mode
+    assign fwd_pin_data = fwd_data;
+    assign rev_pin_data = rev_data;
 
     // Format the crossbar word
     always_comb begin

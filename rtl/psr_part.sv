@@ -133,8 +133,8 @@ module psr_part (
     logic [1:0]  bank_bist_en;
     logic [1:0]  bank_a_bist_men;
     logic [1:0]  bank_b_bist_men;
-    logic [31:0] fwd_dout;
-    logic [31:0] rev_dout;
+    logic [31:0] fwd_pin_data;
+    logic [31:0] rev_pin_data;
     logic [31:0] bank0_a_dout;
     logic [31:0] bank0_b_dout;
     logic [31:0] bank1_a_dout;
@@ -192,8 +192,8 @@ module psr_part (
         .fwd_bist_men  (fwd_bist_men),
         .rev_bist_en   (rev_bist_en),
         .rev_bist_men  (rev_bist_men),
-        .fwd_dout      (fwd_dout),
-        .rev_dout      (rev_dout)
+        .fwd_pin_data  (fwd_pin_data),
+        .rev_pin_data  (rev_pin_data)
     );
 
     psr_xbar_rx u_xbar_rx (
@@ -361,8 +361,8 @@ module psr_part (
         .bank_bist_en   (bank_bist_en),
         .bank_a_bist_men(bank_a_bist_men),
         .bank_b_bist_men(bank_b_bist_men),
-        .fwd_dout       (fwd_dout),
-        .rev_dout       (rev_dout),
+        .fwd_pin_data   (fwd_pin_data),
+        .rev_pin_data   (rev_pin_data),
         .bank0_a_dout   (bank0_a_dout),
         .bank0_b_dout   (bank0_b_dout),
         .bank1_a_dout   (bank1_a_dout),

@@ -27,8 +27,8 @@ module psr_part_bist (
     output logic [1:0]  bank_bist_en,
     output logic [1:0]  bank_a_bist_men,
     output logic [1:0]  bank_b_bist_men,
-    input  logic [31:0] fwd_dout,
-    input  logic [31:0] rev_dout,
+    input  logic [31:0] fwd_pin_data,
+    input  logic [31:0] rev_pin_data,
     input  logic [31:0] bank0_a_dout,
     input  logic [31:0] bank0_b_dout,
     input  logic [31:0] bank1_a_dout,
@@ -89,36 +89,51 @@ module psr_part_bist (
     assign bank_a_bist_men = memory_enable[3:2] & {2{enable && !port}};
     assign bank_b_bist_men = memory_enable[3:2] & {2{enable && port}};
 
-    // Return read data of the selected memory
-    logic [31:0] read_data;
+    // Delay the select to the read data
+    logic [1:0] memory_delayed;
+    logic       port_delayed;
+    logic [1:0] memory_data;
 
-    always_comb begin
-        case ({memory, port})
-            3'b000, 3'b001: read_data = fwd_dout;
-            3'b010, 3'b011: read_data = rev_dout;
-            3'b100: read_data = bank0_a_dout;
-            3'b101: read_data = bank0_b_dout;
-            3'b110: read_data = bank1_a_dout;
-            default: read_data = bank1_b_dout;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            memory_delayed <= 2'd0;
+            port_delayed <= 1'b0;
+            memory_data <= 2'd0;
+        end else begin
+            memory_delayed <= memory;
+            port_delayed <= port;
+            memory_data <= memory_delayed;
+        end
+    end
+
+    // Register the selected bank port at its pins
+    // The tables' read data is already registered at their pins, so every memory returns its data one edge after the macro.
+    logic [31:0] bank_data;
+    logic        bank_clk;
+
+    psr_clock_gate u_bank_gate (
+        .clk        (clk),
+        .enable     (bist_active),
+        .test_enable(scan_en),
+        .gated_clk  (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+        case ({memory_delayed[0], port_delayed})
+            2'b00: bank_data <= bank0_a_dout;
+            2'b01: bank_data <= bank0_b_dout;
+            2'b10: bank_data <= bank1_a_dout;
+            default: bank_data <= bank1_b_dout;
         endcase
     end
 
-    // Open the gate during reset. A reset that is low from time zero has no edge, so simulation applies it only at a clock edge.
-    logic dout_clk;
-
-    psr_clock_gate u_dout_gate (
-        .clk        (clk),
-        .enable     (bist_active || !rst_n),
-        .test_enable(scan_en),
-        .gated_clk  (dout_clk)
-    );
-
-    always_ff @(posedge dout_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            bist_dout <= 32'd0;
-        end else begin
-            bist_dout <= read_data;
-        end
+    // Return read data of the selected memory
+    always_comb begin
+        case (memory_data)
+            2'd0: bist_dout = fwd_pin_data;
+            2'd1: bist_dout = rev_pin_data;
+            default: bist_dout = bank_data;
+        endcase
     end
 
 endmodule

@@ -1,6 +1,6 @@
 // Router top
 module psr_top #(
-    parameter int XBAR_DEPTH = 8
+    parameter int XBAR_DEPTH = 6
 ) (
     input  logic        clk_router,
     input  logic        clk_fabric,

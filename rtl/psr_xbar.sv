@@ -65,7 +65,7 @@ module psr_xbar #(
                     .rst_n      (rst_n),
                     .test_enable(test_enable),
                     .push       (queue_push[source][target]),
-                    .push_data  (in_data[32*source+:32]),
+                    .push_data  (in_data[32*source+2+:30]),
                     .pop        (queue_pop[source][target]),
                     .head_data  (queue_head[source][target]),
                     .full       (queue_full[source][target]),

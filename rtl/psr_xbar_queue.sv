@@ -6,7 +6,7 @@ module psr_xbar_queue #(
     input  logic        rst_n,
     input  logic        test_enable,
     input  logic        push,
-    input  logic [31:0] push_data,
+    input  logic [31:2] push_data,
     input  logic        pop,
     output logic [31:0] head_data,
     output logic        full,
@@ -22,13 +22,13 @@ module psr_xbar_queue #(
     logic [PointerWidth-1:0] tail;
     logic [CountWidth-1:0] count;
     logic [CountWidth-1:0] count_next;
-    logic [31:0] slots [DEPTH];
+    logic [31:2] slots [DEPTH];
 
     // Gate the clock of each slot
     for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
         logic slot_write;
         logic slot_clk;
-        logic [31:0] value;
+        logic [31:2] value;
 
         assign slot_write = push && (tail == PointerWidth'(slot));
 
@@ -39,6 +39,7 @@ module psr_xbar_queue #(
             .gated_clk  (slot_clk)
         );
 
+        // Store bits 31:2 only, because no word format uses bits 1:0
         always_ff @(posedge slot_clk) begin
             value <= push_data;
         end
@@ -51,7 +52,7 @@ module psr_xbar_queue #(
     always_comb begin
         head_data = '0;
         for (int slot = 0; slot < DEPTH; slot++) begin
-            head_data = head_data | (slots[slot] & {32{head[slot]}});
+            head_data[31:2] = head_data[31:2] | (slots[slot] & {30{head[slot]}});
         end
     end
 

@@ -1,0 +1,86 @@
+# Physical flow targets
+
+FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+FLOW_ORFS_RESULTS = orfs/results/ihp-sg13g2
+PART_NETLIST = build/psr_part/1_synth.v
+TOP_NETLIST = build/psr_top/1_synth.v
+FLOW_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+GRADE_FILES = build/grade/derate.tcl build/grade/transition.tcl build/grade/clock_trunk_ndr.tcl \
+	build/grade/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FLOW_RTL = $(sort $(wildcard rtl/*.sv))
+FLOW_STAGE = flow/run_stage.sh
+PART_INPUTS = flow/psr_part/settings.tcl flow/psr_part.sdc $(GRADE_FILES)
+TOP_INPUTS = flow/psr_top/settings.tcl flow/psr_top.sdc $(GRADE_FILES) build/psr_part/psr_part.lef \
+	build/psr_part/psr_part_slow_1p08V_125C_eol.lib
+
+.PHONY: grade synth-part place-part abstract-part synth-top place-top ci-flow check-floorplan check-floorplan-bad
+
+# Grade set-up
+grade: $(GRADE_FILES)
+
+$(GRADE_FILES) &: scripts/grade_setup.tcl
+	@echo "grade: building the grade rules from the kit"
+	tclsh scripts/grade_setup.tcl build/grade
+
+# Synthesis
+synth-part: $(PART_NETLIST)
+	@flow/count_cells.sh psr_part build/psr_part/orfs/reports/ihp-sg13g2/psr_part/base/synth_stat.txt
+
+$(PART_NETLIST): $(FLOW_RTL) flow/psr_part/config.mk
+	@echo "synth: psr_part through ORFS"
+	$(FLOW_ORFS) DESIGN_CONFIG=flow/psr_part/config.mk clean_synth
+	$(FLOW_ORFS) DESIGN_CONFIG=flow/psr_part/config.mk build/psr_part/$(FLOW_ORFS_RESULTS)/psr_part/base/1_2_yosys.v
+	cp build/psr_part/$(FLOW_ORFS_RESULTS)/psr_part/base/1_2_yosys.v $@
+
+synth-top: $(TOP_NETLIST)
+	@flow/count_cells.sh psr_top build/psr_top/orfs/reports/ihp-sg13g2/psr_top/base/synth_stat.txt
+
+$(TOP_NETLIST): $(FLOW_RTL) flow/psr_top/config.mk flow/psr_top/canonicalize.tcl
+	@echo "synth: psr_top through ORFS"
+	$(FLOW_ORFS) DESIGN_CONFIG=flow/psr_top/config.mk clean_synth
+	$(FLOW_ORFS) DESIGN_CONFIG=flow/psr_top/config.mk build/psr_top/$(FLOW_ORFS_RESULTS)/psr_top/base/1_2_yosys.v
+	cp build/psr_top/$(FLOW_ORFS_RESULTS)/psr_top/base/1_2_yosys.v $@
+
+# Partition floorplan, scan, power grid and placement
+place-part: grade synth-part
+	@$(FLOW_STAGE) psr_part 1_floorplan flow/floorplan_part.tcl $(PART_NETLIST) $(PART_INPUTS)
+	@$(FLOW_STAGE) psr_part 2_scan flow/scan.tcl build/psr_part/1_floorplan.odb $(PART_INPUTS)
+	@$(FLOW_STAGE) psr_part 3_pdn flow/pdn_part.tcl build/psr_part/2_scan.odb $(PART_INPUTS)
+	@$(FLOW_STAGE) psr_part 4_place flow/place.tcl build/psr_part/3_pdn.odb $(PART_INPUTS)
+	@flow/image.sh psr_part $(FLOW_SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(FLOW_SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+# Partition abstract, one corner a session
+abstract-part: place-part
+	@flow/abstract.sh psr_part build/psr_part/4_place.odb
+
+# Top floorplan, scan, power grid and placement
+place-top: grade synth-top abstract-part
+	@$(FLOW_STAGE) psr_top 1_floorplan flow/floorplan_top.tcl $(TOP_NETLIST) $(TOP_INPUTS)
+	@$(FLOW_STAGE) psr_top 2_scan flow/scan.tcl build/psr_top/1_floorplan.odb $(TOP_INPUTS)
+	@$(FLOW_STAGE) psr_top 3_pdn flow/pdn_top.tcl build/psr_top/2_scan.odb $(TOP_INPUTS)
+	@$(FLOW_STAGE) psr_top 4_place flow/place.tcl build/psr_top/3_pdn.odb $(TOP_INPUTS)
+	@flow/image.sh psr_top $(FLOW_SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef build/psr_part/psr_part.lef
+
+# Partition through placement with its checks, for CI
+ci-flow: grade place-part
+	@echo "ci: partition floorplan and scan targets"
+	openroad -python -exit scripts/check_floorplan.py build/psr_part/4_place.odb flow/psr_part/settings.tcl
+	@echo "ci: flow passed"
+
+# Floorplan and scan targets
+check-floorplan:
+	@echo "check: partition floorplan and scan targets"
+	openroad -python -exit scripts/check_floorplan.py build/psr_part/4_place.odb flow/psr_part/settings.tcl
+	@echo "check: top floorplan and scan targets"
+	openroad -python -exit scripts/check_floorplan.py build/psr_top/4_place.odb flow/psr_top/settings.tcl
+
+check-floorplan-bad:
+	@echo "check: a wrong routing layer and pin side must fail"
+	@openroad -python -exit scripts/check_floorplan.py build/psr_part/4_place.odb tests/cases/floorplan_bad_settings.tcl \
+		>build/psr_part/check_bad.log 2>&1; status=$$?; grep '^check:' build/psr_part/check_bad.log; \
+	if [ $$status -ne 0 ] && grep -q 'check: routing layer: FAILED' build/psr_part/check_bad.log \
+		&& grep -q 'check: pins east: FAILED' build/psr_part/check_bad.log; then \
+		echo "check: the bad settings failed as expected"; \
+	else \
+		echo "check: the bad settings were not caught"; exit 1; \
+	fi

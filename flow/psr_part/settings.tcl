@@ -1,0 +1,55 @@
+# Partition flow settings
+
+# Views
+set design psr_part
+set netlist $build/1_synth.v
+set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set blocks {}
+
+# Floorplan
+set utilization 0.54
+set utilization_tolerance 0.03
+set aspect_ratio 1.13
+set core_margin 4.8
+set macro_halo 10.0
+set table_gap 20.0
+set min_inner_strip 60.0
+set trace_share 0.55
+
+# Pins by edge (the unmirrored copy)
+set pins_west {clu_in_* clu_out_* clu_tw_*}
+set pins_east {xbar_in_* xbar_out_* cfg_* seq_* bist_* scan_* test_mode clk_router rst_router_n part_id*}
+set pins_north {}
+set pins_south {}
+set pin_layers {Metal3}
+set clock_pin_layer Metal5
+set clock_pin_rise 160.0
+
+# Macros by master, each role in name order: tables face south, bank 0 faces down and bank 1 up
+set table_master RM_IHPSG13_1P_512x32_c2_bm_bist
+set bank_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set macro_orient {table0 R0 table1 R0 bank0 R0 bank1 MX}
+
+# Routing
+set min_layer Metal2
+set max_layer Metal5
+set supply_pin_layer TopMetal1
+
+# Scan
+set scan_chains 4
+set scan_domains {clk_router}
+set scan_ports {0 1 2 3}
+
+# Placement
+set place_density 0.60
+set tie_reach 30.0
+set macro_pin_slew 0.55
+
+# Power grid
+set supply_strap_width 2.2
+set supply_strap_pitch 75.6
+set supply_strap_offset 13.6
+set macro_strap_width 3.0
+set macro_strap_spacing 12.0
+set macro_strap_pitch 30.0
+set macro_strap_offset 2.0

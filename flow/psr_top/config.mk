@@ -1,0 +1,36 @@
+# Top synthesis settings
+
+export DESIGN_NAME = psr_top
+export PLATFORM = ihp-sg13g2
+export WORK_HOME ?= build/psr_top/orfs
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# Sources and constraints
+export VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
+export SDC_FILE = flow/psr_top.sdc
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 8500
+
+# The partition is hardened alone and stays a black box here
+export SYNTH_BLACKBOXES = psr_part
+export SYNTH_CANONICALIZE_TCL = flow/psr_top/canonicalize.tcl
+
+# Macro views
+export ADDITIONAL_LEFS = $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+# The partition's SRAM views too, because the front end elaborates every module it is given
+PART_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS) $(foreach macro,$(PART_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_GDS = $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+# Map at the slow corner, and keep both extremes for later stages
+export LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+export CORNERS = slow fast
+
+# Synthesis
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1

@@ -1,0 +1,60 @@
+# Top flow settings
+
+# Views
+set design psr_top
+set netlist $build/1_synth.v
+set macros {RM_IHPSG13_1P_256x32_c2_bm_bist}
+set blocks {psr_part}
+
+# Floorplan
+set utilization 0.54
+set min_spine_width 500.0
+set channel 20.0
+set max_channel 30.0
+set link_strip 60.0
+set map_gap 20.0
+set macro_halo 10.0
+set map_pin_halo 30.0
+set block_halo 2.0
+
+# Partitions: 0 and 1 north, 2 and 3 south, east copies mirrored about y and south copies about x
+set block_orient {u_part0 R0 u_part1 MY u_part2 MX u_part3 R180}
+
+# Maps by name order: the inbound map faces north into the chip-link strip, the outbound map south
+set map_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set macro_orient {map0 MX map1 R0}
+
+# Pins by edge
+set pins_west {clu0_* clu2_*}
+set pins_east {clu1_* clu3_*}
+set pins_north {chiplink_*}
+set pins_south {ahb_* ts_* bist_* scan_* test_mode clk_router clk_fabric rst_router_n rst_fabric_n}
+set pin_layers {Metal3}
+set port_pitch 1.5
+
+# Routing
+set min_layer Metal2
+set max_layer TopMetal1
+set supply_pin_layer TopMetal2
+
+# Scan: three router chains and one fabric chain on ports 16 to 19
+set scan_chains 3
+set scan_domains {clk_router clk_fabric}
+set scan_ports {16 17 18 19}
+
+# Power grid
+set supply_strap_width 2.2
+set supply_strap_pitch 75.6
+set top_strap_width 5.0
+set top_strap_pitch 75.6
+set channel_strap_offset 4.0
+set channel_strap_spacing 2.0
+set macro_strap_width 3.0
+set macro_strap_spacing 12.0
+set macro_strap_pitch 30.0
+set macro_strap_offset 2.0
+
+# Placement
+set place_density 0.60
+set tie_reach 30.0
+set macro_pin_slew 0.55
