@@ -20,7 +20,7 @@ rm -f $build/abstract.hash
 for corner in slow_1p08V_125C slow_1p08V_125C_eol typ_1p20V_25C fast_1p32V_m40C fast_1p32V_m40C_eol; do
     echo "abstract: $level at $corner"
     log=$build/logs/abstract_$corner.log
-    if ! PSR_LEVEL=$level PSR_CORNER=$corner openroad -threads 4 -no_splash -exit flow/abstract.tcl >"$log" 2>&1; then
+    if ! PSR_LEVEL=$level PSR_CORNER=$corner PSR_ABSTRACT_SOURCE=$(basename $odb .odb) openroad -threads 4 -no_splash -exit flow/abstract.tcl >"$log" 2>&1; then
         tail -20 "$log"
         echo "abstract: $level failed at $corner"
         exit 1

@@ -1,14 +1,25 @@
 # Block abstract for one corner
 
 set psr_abstract 1
+set source [expr {[info exists ::env(PSR_ABSTRACT_SOURCE)] ? $::env(PSR_ABSTRACT_SOURCE) : "4_place"}]
+if {$source ne "4_place"} {
+    set clock_tree_built 1
+}
 source flow/common.tcl
-load_stage $build/4_place.odb
-estimate_parasitics -placement
+load_stage $build/$source.odb
+
+# Take parasitics from the routed wires where they exist
+if {$source eq "4_place"} {
+    estimate_parasitics -placement
+} else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+}
 
 # Write the timing model of this corner
 set lib $build/${design}_$psr_corner.lib
 write_timing_model -library_name ${design}_$psr_corner -cell_name $design $lib
-puts "abstract: wrote $lib"
+puts "abstract: wrote $lib from $source"
 
 # Write the layout view once, with the slow corner
 if {$psr_corner eq "slow_1p08V_125C"} {

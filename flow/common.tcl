@@ -11,20 +11,43 @@ set_thread_count 4
 set psr_mode func
 set psr_corner [expr {[info exists ::env(PSR_CORNER)] ? $::env(PSR_CORNER) : "slow_1p08V_125C_eol"}]
 set psr_flow 1
-set cell_corner [regsub {_eol$} $psr_corner {}]
-set sram_corner [regsub {m40C$} $cell_corner {m55C}]
 
-# Read the views
+# Read the layouts
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_liberty build/grade/lib/sg13g2_stdcell_$cell_corner.lib
 foreach macro $macros {
     read_lef $sram_dir/lef/$macro.lef
-    read_liberty build/grade/lib/${macro}_$sram_corner.lib
 }
 foreach block $blocks {
     read_lef build/$block/$block.lef
-    read_liberty build/$block/${block}_$psr_corner.lib
+}
+
+# Read the timing views of one corner
+proc read_corner {corner args} {
+    global macros blocks sram_dir
+    set cells [regsub {_eol$} $corner {}]
+    set srams [regsub {m40C$} $cells {m55C}]
+    read_liberty {*}$args build/grade/lib/sg13g2_stdcell_$cells.lib
+    foreach macro $macros {
+        read_liberty {*}$args build/grade/lib/${macro}_$srams.lib
+    }
+    foreach block $blocks {
+        read_liberty {*}$args build/$block/${block}_$corner.lib
+    }
+}
+
+# Load several corners only where they share one derate, since the derate is set once for the session
+if {[info exists psr_corners]} {
+    if {[llength [lsort -unique [lmap corner $psr_corners {string match *_eol $corner}]]] != 1} {
+        error "flow: corners $psr_corners do not share one derate"
+    }
+    set psr_corner [lindex $psr_corners 0]
+    define_corners {*}$psr_corners
+    foreach corner $psr_corners {
+        read_corner $corner -corner $corner
+    }
+} else {
+    read_corner $psr_corner
 }
 
 # Read a stage's database with its constraints and wire models

@@ -161,6 +161,14 @@ foreach cluster {0 1 2 3} {
     }
 }
 
+# Bring the router clock in at the south end, midway between the last two TopMetal1 supply pairs west of the maps,
+# so that its trunk runs straight up the spine beside them
+set pair_width [expr {2 * $supply_strap_width + $channel_strap_spacing}]
+set pair_index [expr {floor(($map_x - $macro_halo - $pair_x) / $supply_strap_pitch) - 1}]
+set clock_x [expr {round(($pair_x + $pair_index * $supply_strap_pitch + ($supply_strap_pitch + $pair_width) / 2) / 0.48) * 0.48}]
+place_pin -pin_name $clock_port -layer Metal2 -location [list $clock_x 0] -pin_size {0.4 2.0} -force_to_die_boundary
+puts [format "floorplan: %s at %.2f um on the south edge" $clock_port $clock_x]
+
 # Bring the chip link in at the north end of the spine and the rest at the south end
 set_io_pin_constraint -pin_names [ports_like $pins_north] -region top:[format %.2f $spine_left]-[format %.2f $spine_right]
 set_io_pin_constraint -pin_names [ports_like $pins_south] -region bottom:[format %.2f $spine_left]-[format %.2f $spine_right]

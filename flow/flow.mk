@@ -5,15 +5,20 @@ FLOW_ORFS_RESULTS = orfs/results/ihp-sg13g2
 PART_NETLIST = build/psr_part/1_synth.v
 TOP_NETLIST = build/psr_top/1_synth.v
 FLOW_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+FLOW_SRAM_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
+PART_SRAM_VIEWS = $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
+	$(FLOW_SRAM_LEF)/$(macro).lef $(FLOW_SRAM_GDS)/$(macro).gds)
+TOP_SRAM_VIEWS = $(FLOW_SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(FLOW_SRAM_GDS)/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
 GRADE_FILES = build/grade/derate.tcl build/grade/transition.tcl build/grade/clock_trunk_ndr.tcl \
 	build/grade/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 FLOW_RTL = $(sort $(wildcard rtl/*.sv))
 FLOW_STAGE = flow/run_stage.sh
 PART_INPUTS = flow/psr_part/settings.tcl flow/psr_part.sdc $(GRADE_FILES)
 TOP_INPUTS = flow/psr_top/settings.tcl flow/psr_top.sdc $(GRADE_FILES) build/psr_part/psr_part.lef \
-	build/psr_part/psr_part_slow_1p08V_125C_eol.lib
+	build/psr_part/psr_part_slow_1p08V_125C_eol.lib build/psr_part/psr_part_fast_1p32V_m40C_eol.lib
 
-.PHONY: grade synth-part place-part abstract-part synth-top place-top ci-flow check-floorplan check-floorplan-bad
+.PHONY: grade synth-part place-part route-part final-part abstract-part synth-top place-top route-top final-top backend \
+	trunk-report trunk-report-bad ci-flow check-floorplan check-floorplan-bad
 
 # Grade set-up
 grade: $(GRADE_FILES)
@@ -47,11 +52,22 @@ place-part: grade synth-part
 	@$(FLOW_STAGE) psr_part 2_scan flow/scan.tcl build/psr_part/1_floorplan.odb $(PART_INPUTS)
 	@$(FLOW_STAGE) psr_part 3_pdn flow/pdn_part.tcl build/psr_part/2_scan.odb $(PART_INPUTS)
 	@$(FLOW_STAGE) psr_part 4_place flow/place.tcl build/psr_part/3_pdn.odb $(PART_INPUTS)
-	@flow/image.sh psr_part $(FLOW_SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(FLOW_SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+	@flow/image.sh psr_part 4_place $(FLOW_SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(FLOW_SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-# Partition abstract, one corner a session
-abstract-part: place-part
-	@flow/abstract.sh psr_part build/psr_part/4_place.odb
+# Partition clock tree and routing
+route-part: place-part
+	@$(FLOW_STAGE) psr_part 5_cts flow/cts.tcl build/psr_part/4_place.odb $(PART_INPUTS)
+	@$(FLOW_STAGE) psr_part 6_route flow/route.tcl build/psr_part/5_cts.odb $(PART_INPUTS)
+
+# Partition database, netlist and GDS
+final-part: route-part
+	@$(FLOW_STAGE) psr_part 6_final flow/finish.tcl build/psr_part/6_route.odb $(PART_INPUTS)
+	@flow/gds.sh psr_part $(PART_SRAM_VIEWS)
+	@flow/image.sh psr_part 6_final $(FLOW_SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(FLOW_SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+# Partition abstract from the routed partition, one corner a session
+abstract-part: final-part
+	@flow/abstract.sh psr_part build/psr_part/6_final.odb
 
 # Top floorplan, scan, power grid and placement
 place-top: grade synth-top abstract-part
@@ -59,7 +75,36 @@ place-top: grade synth-top abstract-part
 	@$(FLOW_STAGE) psr_top 2_scan flow/scan.tcl build/psr_top/1_floorplan.odb $(TOP_INPUTS)
 	@$(FLOW_STAGE) psr_top 3_pdn flow/pdn_top.tcl build/psr_top/2_scan.odb $(TOP_INPUTS)
 	@$(FLOW_STAGE) psr_top 4_place flow/place.tcl build/psr_top/3_pdn.odb $(TOP_INPUTS)
-	@flow/image.sh psr_top $(FLOW_SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef build/psr_part/psr_part.lef
+	@flow/image.sh psr_top 4_place $(FLOW_SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef build/psr_part/psr_part.lef
+
+# Top clock tree and routing
+route-top: place-top
+	@$(FLOW_STAGE) psr_top 5_cts flow/cts.tcl build/psr_top/4_place.odb $(TOP_INPUTS)
+	@$(FLOW_STAGE) psr_top 6_route flow/route.tcl build/psr_top/5_cts.odb $(TOP_INPUTS)
+
+# Top database, netlist and GDS with the partition's layout merged
+final-top: route-top
+	@$(FLOW_STAGE) psr_top 6_final flow/finish.tcl build/psr_top/6_route.odb $(TOP_INPUTS)
+	@flow/gds.sh psr_top $(TOP_SRAM_VIEWS) $(PART_SRAM_VIEWS) build/psr_part/psr_part.lef build/psr_part/6_final.gds
+	@flow/image.sh psr_top 6_final $(FLOW_SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef build/psr_part/psr_part.lef
+
+# Both levels to GDS
+backend: final-part abstract-part final-top
+
+# Clock trunk layers and widths of both routed levels
+trunk-report:
+	@PSR_LEVEL=psr_part openroad -threads 4 -no_splash -exit flow/trunk_report.tcl
+	@PSR_LEVEL=psr_top openroad -threads 4 -no_splash -exit flow/trunk_report.tcl
+
+trunk-report-bad:
+	@echo "trunk: a trunk layer named wrongly must fail"
+	@PSR_LEVEL=psr_part PSR_TRUNK_LAYER=Metal4 openroad -threads 4 -no_splash -exit flow/trunk_report.tcl \
+		>build/psr_part/trunk_bad.log 2>&1; status=$$?; grep '^trunk:' build/psr_part/trunk_bad.log | tail -3; \
+	if [ $$status -ne 0 ] && grep -q 'trunk: FAILED' build/psr_part/trunk_bad.log; then \
+		echo "trunk: the wrong layer failed as expected"; \
+	else \
+		echo "trunk: the wrong layer was not caught"; exit 1; \
+	fi
 
 # Partition through placement with its checks, for CI
 ci-flow: grade place-part

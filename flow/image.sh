@@ -3,10 +3,11 @@
 
 set -eu
 level=$1
-shift
+stage=$2
+shift 2
 platform=$FLOW_HOME/platforms/ihp-sg13g2
-def=build/$level/4_place.def
-image=build/$level/$level.place.png
+def=build/$level/$stage.def
+image=build/$level/$level.$stage.png
 [ -f "$def" ] || { echo "image: no $def"; exit 1; }
 klayout -zz -r flow/image.py -rd def_file="$def" -rd image_file="$image" \
     -rd tech_lyt=$platform/sg13g2.lyt -rd map_file=$platform/sg13g2.map -rd layer_props=$platform/sg13g2.lyp \

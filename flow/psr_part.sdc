@@ -46,9 +46,10 @@ if {$mode eq "func"} {
 # Electrical limits
 source build/grade/transition.tcl
 set_max_fanout 8 [current_design]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
-# Drive the clock ports too, except while a block's timing model is written, which would count the driver into every arc.
+# Drive every port, clocks too, except while a block's timing model is written, which would count the driver into
+# every arc.
 if {![info exists ::psr_abstract]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk_*]
 }
 set_load 0.020 [all_outputs]

@@ -43,5 +43,5 @@ if [ ! -f "$output" ]; then
 fi
 # Record the inputs and report the stage's own lines
 echo "$hash" >"$stamp"
-grep -E '^(floorplan|scan|pdn|place|abstract):' "$log" || true
+grep -E '^(floorplan|scan|pdn|place|cts|route|final|abstract):' "$log" || true
 echo "flow: $level $stage done in $(( $(date +%s) - start )) s"

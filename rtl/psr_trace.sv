@@ -103,14 +103,11 @@ module psr_trace #(
 
     // Data path
     logic [31:0] read_data;
-    logic [31:0] bank_data;
     logic        read_load;
     logic        read_bank;
     logic [15:0][3:0] age_stamp;
     logic [15:0] even_age;
     logic [15:0] odd_age;
-    logic [15:0] even_age_next;
-    logic [15:0] odd_age_next;
     logic [11:0] even_factor;
     logic [11:0] odd_factor;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -309,33 +306,73 @@ module psr_trace #(
     assign read_load = stage1_valid || cfg_read1;
     assign read_bank = cfg_read1 ? cfg_addr[0] : stage1_word[0];
 
-    logic read_clk;
-
-    psr_clock_gate u_read_gate (
-        .clk        (clk),
-        .enable     (read_load),
-        .test_enable(scan_en),
-        .gated_clk  (read_clk)
-    );
-
-    // Decode the age of both traces at the bank output
+    // Register each bank's read data and age at its own pins
     // The decay stage holds the multiplier and has no time to spare, so the age is registered one-hot here.
     // Each stamp is compared with the stamp of every age, which is ready long before the late bank data.
-    assign bank_data = read_bank ? bank1_a_dout : bank0_a_dout;
+    // Each bank has its own registers with no multiplexer in front, because the two banks lie far apart.
+    logic [1:0]  read_clk;
+    logic [1:0]  bank_load;
+    logic        read_bank_q;
+    logic [31:0] bank_dout [2];
+    logic [31:0] read_data_bank [2];
+    logic [15:0] even_age_bank [2];
+    logic [15:0] odd_age_bank [2];
+
+    assign bank_dout[0] = bank0_a_dout;
+    assign bank_dout[1] = bank1_a_dout;
 
     always_comb begin
         for (int d = 0; d < 16; d++) begin
             age_stamp[d] = seen_step - 4'(d);
-            even_age_next[d] = bank_data[15:12] == age_stamp[d];
-            odd_age_next[d] = bank_data[31:28] == age_stamp[d];
         end
     end
 
-    always_ff @(posedge read_clk) begin
-        read_data <= bank_data;
-        even_age <= even_age_next;
-        odd_age <= odd_age_next;
+    for (genvar bank = 0; bank < 2; bank++) begin : g_read
+        logic [15:0] even_age_next;
+        logic [15:0] odd_age_next;
+        logic [31:0] data_q;
+        logic [15:0] even_age_q;
+        logic [15:0] odd_age_q;
+
+        assign bank_load[bank] = read_load && (read_bank == 1'(bank));
+
+        psr_clock_gate u_read_gate (
+            .clk        (clk),
+            .enable     (bank_load[bank]),
+            .test_enable(scan_en),
+            .gated_clk  (read_clk[bank])
+        );
+
+        always_comb begin
+            for (int d = 0; d < 16; d++) begin
+                even_age_next[d] = bank_dout[bank][15:12] == age_stamp[d];
+                odd_age_next[d] = bank_dout[bank][31:28] == age_stamp[d];
+            end
+        end
+
+        always_ff @(posedge read_clk[bank]) begin
+            data_q <= bank_dout[bank];
+            even_age_q <= even_age_next;
+            odd_age_q <= odd_age_next;
+        end
+
+        assign read_data_bank[bank] = data_q;
+        assign even_age_bank[bank] = even_age_q;
+        assign odd_age_bank[bank] = odd_age_q;
     end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_bank_q <= 1'b0;
+        end else if (read_load) begin
+            read_bank_q <= read_bank;
+        end
+    end
+
+    // Select the bank that was read
+    assign read_data = read_data_bank[read_bank_q];
+    assign even_age = even_age_bank[read_bank_q];
+    assign odd_age = odd_age_bank[read_bank_q];
 
     // Stage 3, both traces decayed to the current step
     // An age of 0 bypasses the multiplier, because no 12-bit factor holds 1.0.

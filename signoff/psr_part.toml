@@ -58,8 +58,41 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The map wrapper is among the RTL files that the bench compiles
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_router_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+modes = ["func"]
+reason = "the router reset is asserted asynchronously and released through the partition's own two-stage synchronizer"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Partition bench at the partition's own ports
+[[extra_bench]]
+top = "psr_part_tb"
+files = ["tb/psr_part_tb.sv"]
+plusargs = ["+test=markers", "+test=done", "+test=cfg", "+test=bist", "+test=traffic +seed=1", "+test=traffic +seed=2 +part=3"]
+
+# Unused word bits
+[[allow]]
+what = "constant_output"
+names = ["xbar_out_data[0]", "xbar_out_data[1]"]
+reason = "bits 1:0 of every crossbar word format are sent as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["clu_in_data[9]", "clu_in_data[10]", "clu_in_data[11]", "clu_in_data[12]", "clu_in_data[13]", "clu_in_data[14]", "clu_in_data[15]", "clu_in_data[16]", "clu_in_data[17]", "clu_in_data[18]", "clu_in_data[19]", "clu_in_data[20]", "clu_in_data[21]", "clu_in_data[22]", "clu_in_data[23]", "clu_in_data[24]", "clu_in_data[25]", "clu_in_data[26]", "clu_in_data[27]", "clu_in_data[28]"]
+reason = "bits 28:9 of a cluster input word are named by no word format and are ignored on receipt"
+
+[[allow]]
+what = "unread_input"
+names = ["xbar_in_data[0]", "xbar_in_data[1]", "xbar_in_data[27]", "xbar_in_data[28]"]
+reason = "bits 1:0 of a crossbar word are always 0, and bits 28:27 are destination mask bits that the receiving partition has no use for"

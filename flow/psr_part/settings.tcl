@@ -53,3 +53,25 @@ set macro_strap_width 3.0
 set macro_strap_spacing 12.0
 set macro_strap_pitch 30.0
 set macro_strap_offset 2.0
+
+# Clock tree
+set clock_port clk_router
+set other_clock_ports {}
+set trunk_layer Metal5
+set trunk_cell sg13g2_buf_16
+set trunk_taps 6
+set trunk_offset 0.0
+set trunk_split 0
+set trunk_min_segment 5.0
+set clock_layers Metal4-Metal5
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set leaf_cluster_size 8
+set leaf_cluster_diameter 60
+set root_buffer_distance 100
+set hold_margin 0.03
+
+# Routing
+set route_adjustments {Metal2 0.5 Metal3 0.5 Metal4 0.1 Metal5 0.1}
+set route_iterations 64
+set route_allow_congestion 0
+set crossing_gap 20.0

@@ -24,11 +24,12 @@ set block_orient {u_part0 R0 u_part1 MY u_part2 MX u_part3 R180}
 set map_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set macro_orient {map0 MX map1 R0}
 
-# Pins by edge
+# Pins by edge, with the router clock placed on its own
+set clock_port clk_router
 set pins_west {clu0_* clu2_*}
 set pins_east {clu1_* clu3_*}
 set pins_north {chiplink_*}
-set pins_south {ahb_* ts_* bist_* scan_* test_mode clk_router clk_fabric rst_router_n rst_fabric_n}
+set pins_south {ahb_* ts_* bist_* scan_* test_mode clk_fabric rst_router_n rst_fabric_n}
 set pin_layers {Metal3}
 set port_pitch 1.5
 
@@ -58,3 +59,24 @@ set macro_strap_offset 2.0
 set place_density 0.60
 set tie_reach 30.0
 set macro_pin_slew 0.55
+
+# Clock tree
+set other_clock_ports {clk_fabric}
+set trunk_layer TopMetal1
+set trunk_cell sg13g2_buf_16
+set trunk_taps 8
+set trunk_offset 0.0
+set trunk_split 1
+set trunk_min_segment 5.0
+set clock_layers Metal5-TopMetal1
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set leaf_cluster_size 8
+set leaf_cluster_diameter 60
+set root_buffer_distance 100
+set hold_margin 0.03
+
+# Routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_iterations 64
+set route_allow_congestion 1
+set crossing_gap 20.0

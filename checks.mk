@@ -1,0 +1,63 @@
+# Project checks beside sign-off
+
+CHECKS_LOG = build/checks
+
+.PHONY: scan-shift scan-shift-bad flat-timing flat-timing-estimate clock-tree clock-tree-estimate clock-tree-bad \
+	grid-current grid-current-bad
+
+# Scan shift through every chain of both levels
+scan-shift:
+	scripts/scan_shift.sh
+
+scan-shift-bad:
+	@echo "scan: a cut in partition chain 2 must fail"
+	@mkdir -p $(CHECKS_LOG)
+	@scripts/scan_shift.sh --level psr_part --cut tests/cases/scan_shift_cut.tcl >$(CHECKS_LOG)/scan_shift_bad.log 2>&1; \
+	status=$$?; grep -E '^scan: (cut|chain 2|FAIL|PASS)' $(CHECKS_LOG)/scan_shift_bad.log; \
+	if [ $$status -ne 0 ] && grep -q '^scan: chain 2 FAILED' $(CHECKS_LOG)/scan_shift_bad.log \
+		&& ! grep -q '^scan: chain [013] FAILED' $(CHECKS_LOG)/scan_shift_bad.log; then \
+		echo "scan: the cut chain failed as expected"; \
+	else \
+		echo "scan: the cut chain was not caught"; exit 1; \
+	fi
+
+# Flat timing of the top with all four partitions
+flat-timing:
+	scripts/flat_timing.sh
+
+flat-timing-estimate:
+	scripts/flat_timing.sh --estimate
+
+# Clock insertion, skew and transition across both levels
+clock-tree:
+	scripts/flat_timing.sh --clock-tree
+
+clock-tree-estimate:
+	scripts/flat_timing.sh --estimate --clock-tree
+
+clock-tree-bad:
+	@echo "clock: an insertion limit of 0.1 ns must fail"
+	@mkdir -p $(CHECKS_LOG)
+	@scripts/flat_timing.sh --estimate --clock-tree --max-insertion 0.1 >$(CHECKS_LOG)/clock_tree_bad.log 2>&1; \
+	status=$$?; grep -E '^clock: (insertion|FAIL|PASS)' $(CHECKS_LOG)/clock_tree_bad.log; \
+	if [ $$status -ne 0 ] && grep -q '^clock: insertion .* against 0.100 ns: FAILED' $(CHECKS_LOG)/clock_tree_bad.log; then \
+		echo "clock: the low limit failed as expected"; \
+	else \
+		echo "clock: the low limit was not caught"; exit 1; \
+	fi
+
+# Grid current density against the kit's DC limits
+grid-current:
+	openroad -python -exit scripts/grid_current.py
+
+grid-current-bad:
+	@echo "grid: a segment over its limit must fail"
+	@mkdir -p $(CHECKS_LOG)
+	@openroad -python -exit scripts/grid_current.py --csv VDD=tests/cases/grid_current_bad.csv \
+		--def tests/cases/grid_current_bad.def >$(CHECKS_LOG)/grid_current_bad.log 2>&1; \
+	status=$$?; grep '^grid:' $(CHECKS_LOG)/grid_current_bad.log; \
+	if [ $$status -ne 0 ] && grep -q '^grid: 1 of 4 segments and via arrays over their DC limit' $(CHECKS_LOG)/grid_current_bad.log; then \
+		echo "grid: the segment over its limit failed as expected"; \
+	else \
+		echo "grid: the segment over its limit was not caught"; exit 1; \
+	fi

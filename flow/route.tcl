@@ -1,0 +1,151 @@
+# Routing
+
+set clock_tree_built 1
+set psr_corners {slow_1p08V_125C_eol fast_1p32V_m40C_eol}
+source flow/common.tcl
+load_stage $build/5_cts.odb
+set_layer_rc -layer TopMetal1 -resistance 1.28E-05 -capacitance 1.10E-04
+set block [ord::get_db_block]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
+set_false_path -setup -from [get_ports scan_en]
+
+# Leave room on the crowded lower layers
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Protect the pins of hardened blocks, whose abstracts carry no antenna values
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set protected 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] in $macros} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set targets {}
+        if {[$iterm isInputSignal]} {
+            set targets [list $iterm]
+        } else {
+            foreach load [$net getITerms] {
+                if {$load ne $iterm && [$load isInputSignal]} { lappend targets $load }
+            }
+        }
+        foreach target $targets {
+            set box [$target getBBox]
+            set cell [odb::dbInst_create $block $diode antenna_block_$protected]
+            $cell setLocation [$box xMin] [$box yMin]
+            $cell setPlacementStatus PLACED
+            [$cell findITerm A] connect $net
+            incr protected
+        }
+    }
+}
+if {$protected} {
+    puts "route: $protected antenna diodes beside block pins"
+    global_connect
+    detailed_placement
+}
+
+# Split every net that would cross an SRAM between the rows above and below it, at a buffer in the open column
+# beside the SRAM. Nothing runs upright over an SRAM below Metal5, and the global router takes no detour that long.
+proc microns {box} {
+    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+}
+lassign [microns [$block getCoreArea]] core_left core_bottom core_right core_top
+set split 0
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ni $macros} continue
+    lassign [microns [$macro getBBox]] left bottom right top
+    if {$bottom - $core_bottom < 20 || $core_top - $top < 20} continue
+    set column [expr {$core_right - $right > $left - $core_left ? $right + $crossing_gap : $left - $crossing_gap}]
+    set middle [expr {($bottom + $top) / 2}]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getITerms]] < 2} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [microns [$driver getBBox]] x y
+        if {$x < $left || $x > $right || ($y > $bottom && $y < $top)} continue
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [microns [$iterm getBBox]] load_x load_y
+            if {$load_x < $left || $load_x > $right} continue
+            if {($y <= $bottom && $load_y >= $top) || ($y >= $top && $load_y <= $bottom)} {
+                lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        if {![llength $far]} continue
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_4 -load_pins $far \
+            -location [list $column $middle] -buffer_name crossing_buffer_$split
+        incr split
+    }
+}
+if {$split} {
+    puts "route: $split nets split beside the SRAMs"
+    estimate_parasitics -placement
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin 20 -cap_margin 20
+    set_case_analysis 0 [get_ports test_mode]
+    global_connect
+    detailed_placement
+}
+
+# Route globally. The global router counts
+# the SRAMs' open Metal4 channels as blocked, so a few nets that cross a bank show as overflow over it. Those are
+# left to the detailed router, which finds the channels.
+set congestion [expr {$route_allow_congestion ? "-allow_congestion" : ""}]
+global_route -congestion_iterations 30 -congestion_report_file $build/logs/6_route_congestion.rpt -verbose {*}$congestion
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -format end
+puts [format "route: global route WNS %.3f ns, TNS %.3f ns, hold %.3f ns" \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+# Repair on global-route parasitics, except where congestion is allowed, since the repair's incremental routes
+# stop on it (GRT-0232)
+if {!$route_allow_congestion} {
+    global_route -start_incremental
+    repair_timing -setup -repair_tns 100 -max_passes 5
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/logs/6_route_congestion_repair.rpt
+    estimate_parasitics -global_routing
+    puts [format "route: repaired WNS %.3f ns, TNS %.3f ns, hold %.3f ns" \
+        [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+}
+
+# Repair antennas on the global routes
+repair_antennas -iterations 5 -ratio_margin 30 {*}$congestion
+check_placement
+
+# Fill the rows with plain fill, since decap breaks M1.b
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+
+# Route in detail, then repair antennas that remain
+set route_args [list -output_drc $build/logs/6_route_drc.rpt -droute_end_iter $route_iterations -verbose 1]
+detailed_route {*}$route_args
+proc remove_fill {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+    }
+}
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    remove_fill
+    repair_antennas -iterations 1 {*}$congestion
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $build/logs/6_route_antennas.rpt
+
+# Report timing on global-route estimates of the final wires
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+puts [format "route: WNS %.3f ns, TNS %.3f ns, hold %.3f ns at %s" \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [join $psr_corners { and }]]
+
+save_stage 6_route
