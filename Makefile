@@ -3,12 +3,13 @@
 SIGNOFF ?= signoff
 CORES ?= 4
 
-.PHONY: all test ci-test model-test lint bench bench-part early reset-sim reset-sim-bad signoff signoff-part signoff-top clean
+.PHONY: all test ci-function ci-physical model-test lint bench bench-part early reset-sim reset-sim-bad signoff signoff-part signoff-top own-checks clean
 
 all: place-part
 
 include flow/flow.mk
 include model/murphi/model.mk
+include checks.mk
 
 # Reference model
 model-test:
@@ -47,18 +48,31 @@ reset-sim-bad:
 	! scripts/reset_sim.sh --bad no_router
 
 # Continuous integration
-ci-test: model-test bench bench-part ci-flow check-floorplan check-floorplan-bad early reset-sim reset-sim-bad
+# The function checks and the physical checks share no build folder, so they run side by side.
+ci-function: model-test reset-sim reset-sim-bad
+	$(SIGNOFF) run signoff/psr_top.toml --only lock,design,bench,coverage,mutants -j $(CORES) --out build/signoff/psr_top.ci
+	$(SIGNOFF) run signoff/psr_part.toml --only lock,design,bench -j $(CORES) --out build/signoff/psr_part.ci
 
-test: ci-test
+ci-physical: ci-flow check-floorplan-bad
+	$(SIGNOFF) run signoff/psr_part.toml --early build/psr_part/4_place.odb -j $(CORES)
+	$(MAKE) synth-top
+	$(SIGNOFF) run signoff/psr_top.toml --early $(TOP_NETLIST) -j $(CORES)
+
+test:
+	$(MAKE) -j 2 ci-function ci-physical
 
 # Full sign-off of both levels
-signoff-part:
-	$(SIGNOFF) run signoff/psr_part.toml -j $(CORES)
+# Every level is rebuilt to GDS first, then the sign-off tool and the project's own checks run.
+signoff-part: final-part abstract-part
+	$(SIGNOFF) run signoff/psr_part.toml -j $(CORES) --out build/signoff/psr_part
 
-signoff-top:
-	$(SIGNOFF) run signoff/psr_top.toml -j $(CORES)
+signoff-top: final-top signoff-part
+	$(SIGNOFF) run signoff/psr_top.toml -j $(CORES) --out build/signoff/psr_top
+
+own-checks: scan-shift reset-sim flat-timing clock-tree grid-current trunk-report check-floorplan
 
 signoff: signoff-part signoff-top
+	$(MAKE) -k own-checks
 
 clean:
 	rm -rf build/psr_part build/psr_top build/grade build/signoff
