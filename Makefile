@@ -3,7 +3,8 @@
 SIGNOFF ?= signoff
 CORES ?= 4
 
-.PHONY: all test ci-function ci-physical model-test lint bench bench-part early reset-sim reset-sim-bad signoff signoff-part signoff-top own-checks clean
+.PHONY: all test ci-function ci-physical model-test lint bench bench-part early reset-sim reset-sim-bad \
+	signoff signoff-part signoff-top own-checks handoff clean
 
 all: place-part
 
@@ -17,14 +18,15 @@ model-test:
 	python3 -m pytest -q tests
 
 # Lint
+SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 lint:
 	@echo "lint: psr_top with Verilator"
 	verilator --lint-only -Wall -Wno-fatal --top-module psr_top $(sort $(wildcard rtl/*.sv)) \
-		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
-		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+		$(SRAM_MODELS)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+		$(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+		$(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+		$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+		$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 		tb/cell_model_sg13g2_slgcp_1.v -DFUNCTIONAL
 
 # Bench through the sign-off tool
@@ -49,11 +51,16 @@ reset-sim-bad:
 
 # Continuous integration
 # The function checks and the physical checks share no build folder, so they run side by side.
-ci-function: model-test reset-sim reset-sim-bad
+ci-function:
+	$(MAKE) model-test
+	$(MAKE) reset-sim
+	$(MAKE) reset-sim-bad
 	$(SIGNOFF) run signoff/psr_top.toml --only lock,design,bench,coverage,mutants -j $(CORES) --out build/signoff/psr_top.ci
 	$(SIGNOFF) run signoff/psr_part.toml --only lock,design,bench -j $(CORES) --out build/signoff/psr_part.ci
 
-ci-physical: ci-flow check-floorplan-bad
+ci-physical:
+	$(MAKE) ci-flow
+	$(MAKE) check-floorplan-bad
 	$(SIGNOFF) run signoff/psr_part.toml --early build/psr_part/4_place.odb -j $(CORES)
 	$(MAKE) synth-top
 	$(SIGNOFF) run signoff/psr_top.toml --early $(TOP_NETLIST) -j $(CORES)
