@@ -17,6 +17,17 @@ lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p0
 name = "fast_1p32V_m40C_eol"
 lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
 
+# Shift-mode budgets
+# The locked budgets are for functional mode. In shift mode every port gets
+# 10 ns of the 40 ns scan period, as in the partition.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[mode]]
 name = "func"
 sdc = ["flow/psr_top.sdc"]
