@@ -14,6 +14,9 @@ if {$source eq "4_place"} {
 } else {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    # Scale the capacitance to the corner's RC, as sign-off does
+    set factor [expr {[string match slow* $psr_corner] ? 1.12 : [string match fast* $psr_corner] ? 0.88 : 1.0}]
+    adjust_rc -cc_factor $factor -gndc_factor $factor
 }
 
 # Write the timing model of this corner

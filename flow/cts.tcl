@@ -82,6 +82,15 @@ foreach iterm [$root_net getITerms] {
     $iterm disconnect
 }
 
+# Take the SRAM clock pins off the clock net too. The tree builder balances them against the registers with chains
+# of delay buffers, which clock an SRAM after the register that takes its read data.
+set sram_clocks {}
+foreach iterm [$root_net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ni $macros} continue
+    lappend sram_clocks $iterm
+    $iterm disconnect
+}
+
 # Build the stock tree from every clock port, so that the gates' branches are balanced against the free ones
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
     -sink_clustering_enable -sink_clustering_size $leaf_cluster_size -sink_clustering_max_diameter $leaf_cluster_diameter \
@@ -177,6 +186,40 @@ foreach key [lsort -integer [dict keys $legs]] {
     incr index
 }
 
+# Drive the clock pins of each SRAM from its nearest tap through one buffer in front of the pins
+set sram_master [$db findMaster $sram_clock_cell]
+set sram_pins {}
+foreach iterm $sram_clocks {
+    dict lappend sram_pins [$iterm getInst] $iterm
+}
+set index 0
+dict for {macro iterms} $sram_pins {
+    set xs [lmap iterm $iterms {set box [$iterm getBBox]; expr {([$box xMin] + [$box xMax]) / 2}}]
+    set box [[lindex $iterms 0] getBBox]
+    set macro_box [$macro getBBox]
+    set x [dbu [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]]
+    set y [dbu [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$y - [dbu [$macro_box yMin]] < [dbu [$macro_box yMax]] - $y} {
+        set y [expr {[dbu [$macro_box yMin]] - $sram_clock_reach}]
+    } else {
+        set y [expr {[dbu [$macro_box yMax]] + $sram_clock_reach}]
+    }
+    set buffer [odb::dbInst_create $block $sram_master sram_clock_$index]
+    $buffer setLocation [um $x] [um $y]
+    $buffer setPlacementStatus PLACED
+    set tap [nearest_tap [lindex $iterms 0]]
+    [$buffer findITerm A] connect $tap
+    set net [drive $buffer sram_clock_net_$index]
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    puts "cts: [llength $iterms] clock pins of [$macro getName] on sram_clock_$index from [$tap getName]"
+    incr index
+}
+
+# Connect the supplies of the trunk buffers now, since global_connect skips cells marked dont_touch
+global_connect
+
 # Keep the trunk as built and give its nets the double-width rule
 source build/grade/clock_trunk_ndr.tcl
 set trunk_nets [concat [list $trunk] [expr {$trunk_split ? [list $feed] : {}}] $leg_nets]
@@ -190,16 +233,28 @@ proc compare_x {a b} {
     return [expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}]
 }
 
-# Split any tree buffer that drives more than the fanout limit, as the tool leaves some gate roots at 16
+# Split the loads of any tree buffer that drives more than the fanout limit among new buffers, as the tool leaves
+# some gate roots at 16
+set crowded {}
 foreach inst [$block getInsts] {
     if {![regexp {^(clkbuf|delaybuf)} [$inst getName]]} continue
     set net [[$inst findITerm X] getNet]
-    set loads [lsearch -all -inline -not -exact [$net getITerms] [$inst findITerm X]]
-    if {[llength $loads] <= $leaf_cluster_size} continue
-    set half [lrange [lsort -command compare_x $loads] 0 [expr {[llength $loads] / 2 - 1}]]
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell [lindex $clock_buffers end] \
-        -load_pins [lmap iterm $half {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-    puts "cts: split [$inst getName], which drove [llength $loads] loads"
+    if {[llength [$net getITerms]] - 1 > $leaf_cluster_size} { lappend crowded $inst }
+}
+set index 0
+foreach inst $crowded {
+    set net [[$inst findITerm X] getNet]
+    set loads [lsort -command compare_x [lsearch -all -inline -not -exact [$net getITerms] [$inst findITerm X]]]
+    set groups [expr {([llength $loads] + $leaf_cluster_size - 1) / $leaf_cluster_size}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set group [lrange $loads $first [expr {$first + $size - 1}]]
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell [lindex $clock_buffers end] \
+            -load_pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+            -buffer_name clock_split_$index -net_name clock_split_net_$index
+        incr index
+    }
+    puts "cts: split the [llength $loads] loads of [$inst getName] among $groups buffers"
 }
 
 # Connect the supplies of the new buffers and legalize the tree around the trunk buffers
@@ -215,6 +270,34 @@ report_clock_skew
 catch {report_clock_latency -include_internal_latency}
 puts [format "cts: before repair WNS %.3f ns, TNS %.3f ns, hold %.3f ns" \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+
+# Delay the top's own registers to meet the partitions' registers, which the legs reach first and which add the
+# partition's internal clock latency. One buffer at a time goes in after every tap, since its delay depends on the load.
+set corner [lindex $psr_corners 0]
+for {set stage 0} {[llength $leg_nets] && $stage < $balance_stages} {incr stage} {
+    set top_mean [mean_clock_arrival $clock_port $corner]
+    set leg_times {}
+    foreach net $leg_nets {
+        foreach iterm [$net getITerms] {
+            if {![[[$iterm getInst] getMaster] isBlock]} continue
+            set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock_port $corner]
+            lappend leg_times [sta::time_sta_ui $arrival]
+        }
+    }
+    set block_mean [expr {[tcl::mathop::+ {*}$leg_times] / [llength $leg_times] + $block_clock_latency}]
+    puts [format "cts: top registers at %.3f ns, partition registers at %.3f ns" $top_mean $block_mean]
+    if {$block_mean - $top_mean < $balance_tolerance} break
+    foreach tap $taps {
+        set net [lindex $tap 1]
+        set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] : [continue]}}]
+        set name clock_delay_${stage}_[lsearch -exact $taps $tap]
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell [lindex $clock_buffers end-1] -load_pins $loads \
+            -location [lmap value [[$driver getInst] getLocation] {dbu $value}] -buffer_name $name -net_name ${name}_net
+    }
+    estimate_parasitics -placement
+}
 
 # Repair setup, then hold at both aged corners, then legalize
 unset_case_analysis [get_ports test_mode]

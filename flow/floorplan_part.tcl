@@ -124,8 +124,10 @@ proc pin_region {edge low high patterns} {
     }
     if {![llength $names]} { error "floorplan: no pins match $patterns" }
     set_io_pin_constraint -pin_names $names -region $edge:[format %.2f $low]-[format %.2f $high]
+    lappend ::pin_groups [list $edge $low $high $names]
     puts "floorplan: [llength $names] pins of $patterns on $edge from [format %.0f $low] to [format %.0f $high] um"
 }
+set pin_groups {}
 
 set trace_middle [expr {($trace_bottom + $trace_top) / 2}]
 pin_region left $lookup_bottom $lookup_top {clu_in_*}
@@ -136,5 +138,27 @@ pin_region right $trace_middle [expr {$lookup_bottom - 40}] {scan_* test_mode rs
 pin_region right [expr {$lookup_bottom - 35}] [expr {$clock_y - 5}] {bist_*}
 pin_region right [expr {$clock_y + 5}] [expr {$top - 10}] {seq_* cfg_*}
 place_pins -hor_layers $pin_layers -ver_layers Metal2 -corner_avoidance 10 -min_distance 1
+
+# Spread each pin group evenly over its region, keeping the order that the pin placer chose. Packed at the
+# minimum pitch, the top's port buffers and antenna diodes in front of the cluster pins overfill the 20 um edge
+# channel, and the configuration and BIST buses crowd the spine's edge.
+foreach group $pin_groups {
+    lassign $group edge low high names
+    set pins {}
+    foreach name $names {
+        set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+        lappend pins [list [$box yMin] $name]
+    }
+    set step [expr {($high - $low) / [llength $pins]}]
+    set x [expr {$edge eq "left" ? 0 : $die_width}]
+    set index 0
+    foreach pin [lsort -integer -index 0 $pins] {
+        set y [expr {round(($low + ($index + 0.5) * $step) / 0.42) * 0.42}]
+        place_pin -pin_name [lindex $pin 1] -layer [lindex $pin_layers 0] -location [list $x $y] -pin_size {0.72 0.2} \
+            -force_to_die_boundary
+        incr index
+    }
+    puts [format "floorplan: %d pins on %s spread %.2f um apart" [llength $pins] $edge $step]
+}
 
 save_stage 1_floorplan

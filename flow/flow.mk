@@ -59,11 +59,18 @@ route-part: place-part
 	@$(FLOW_STAGE) psr_part 5_cts flow/cts.tcl build/psr_part/4_place.odb $(PART_INPUTS)
 	@$(FLOW_STAGE) psr_part 6_route flow/route.tcl build/psr_part/5_cts.odb $(PART_INPUTS)
 
-# Partition database, netlist and GDS
+# Partition ECO on the routed wires, then its database, netlist and GDS
 final-part: route-part
-	@$(FLOW_STAGE) psr_part 6_final flow/finish.tcl build/psr_part/6_route.odb $(PART_INPUTS)
+	@$(MAKE) --no-print-directory build/psr_part/6_route_max.spef
+	@$(FLOW_STAGE) psr_part 6_eco flow/eco.tcl build/psr_part/6_route.odb build/psr_part/6_route_max.spef build/psr_part/6_route_min.spef flow/psr_part/eco.tcl $(PART_INPUTS)
+	@$(FLOW_STAGE) psr_part 6_final flow/finish.tcl build/psr_part/6_eco.odb $(PART_INPUTS)
 	@flow/gds.sh psr_part $(PART_SRAM_VIEWS)
 	@flow/image.sh psr_part 6_final $(FLOW_SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(FLOW_SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+# Routed parasitics for the ECO, rewritten only with the routed database, since each SPEF carries its date
+build/psr_part/6_route_max.spef build/psr_top/6_route_max.spef: build/%/6_route_max.spef: build/%/6_route.odb flow/extract.tcl
+	@echo "extract: $* 6_route"
+	@PSR_LEVEL=$* PSR_STAGE=6_route openroad -threads 4 -no_splash -exit flow/extract.tcl >build/$*/logs/6_extract.log 2>&1
 
 # Partition abstract from the routed partition, one corner a session
 abstract-part: final-part
@@ -82,9 +89,11 @@ route-top: place-top
 	@$(FLOW_STAGE) psr_top 5_cts flow/cts.tcl build/psr_top/4_place.odb $(TOP_INPUTS)
 	@$(FLOW_STAGE) psr_top 6_route flow/route.tcl build/psr_top/5_cts.odb $(TOP_INPUTS)
 
-# Top database, netlist and GDS with the partition's layout merged
+# Top ECO on the routed wires, then its database, netlist and GDS with the partition's layout merged
 final-top: route-top
-	@$(FLOW_STAGE) psr_top 6_final flow/finish.tcl build/psr_top/6_route.odb $(TOP_INPUTS)
+	@$(MAKE) --no-print-directory build/psr_top/6_route_max.spef
+	@$(FLOW_STAGE) psr_top 6_eco flow/eco.tcl build/psr_top/6_route.odb build/psr_top/6_route_max.spef build/psr_top/6_route_min.spef flow/psr_top/eco.tcl $(TOP_INPUTS)
+	@$(FLOW_STAGE) psr_top 6_final flow/finish.tcl build/psr_top/6_eco.odb $(TOP_INPUTS)
 	@flow/gds.sh psr_top $(TOP_SRAM_VIEWS) $(PART_SRAM_VIEWS) build/psr_part/psr_part.lef build/psr_part/6_final.gds
 	@flow/image.sh psr_top 6_final $(FLOW_SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef build/psr_part/psr_part.lef
 

@@ -62,7 +62,8 @@ foreach macro [$block getInsts] {
     set column [expr {$core_right - $right > $left - $core_left ? $right + $crossing_gap : $left - $crossing_gap}]
     set middle [expr {($bottom + $top) / 2}]
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getITerms]] < 2} continue
+        if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial] || [llength [$net getITerms]] < 2} continue
+        if {[$net getNonDefaultRule] ne "NULL"} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
         lassign [microns [$driver getBBox]] x y
@@ -77,42 +78,38 @@ foreach macro [$block getInsts] {
             }
         }
         if {![llength $far]} continue
-        insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_4 -load_pins $far \
+        set cell [expr {[$net getSigType] eq "CLOCK" ? [lindex $clock_buffers end-1] : "sg13g2_buf_4"}]
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell $cell -load_pins $far \
             -location [list $column $middle] -buffer_name crossing_buffer_$split
         incr split
     }
 }
-if {$split} {
-    puts "route: $split nets split beside the SRAMs"
-    estimate_parasitics -placement
-    unset_case_analysis [get_ports test_mode]
-    repair_design -slew_margin 20 -cap_margin 20
-    set_case_analysis 0 [get_ports test_mode]
-    global_connect
-    detailed_placement
-}
+puts "route: $split nets split beside the SRAMs"
 
-# Route globally. The global router counts
-# the SRAMs' open Metal4 channels as blocked, so a few nets that cross a bank show as overflow over it. Those are
-# left to the detailed router, which finds the channels.
+
+# Repair the split nets and timing on placement parasitics. A repair on global-route parasitics stops in its
+# incremental route (GRT-0232), so the last repair runs on the routed wires in the ECO stage.
+estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports test_mode]
+# Keep every buffer through setup repair, which would otherwise remove the split buffers and join the nets across
+# the SRAMs again
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin
+global_connect
+detailed_placement
+puts [format "route: placement repair WNS %.3f ns, TNS %.3f ns, hold %.3f ns" \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+
+# Route globally. The global router counts the SRAMs' open Metal4 channels as blocked, so a few nets that cross a
+# bank can show as overflow over it. Those are left to the detailed router, which finds the channels.
 set congestion [expr {$route_allow_congestion ? "-allow_congestion" : ""}]
 global_route -congestion_iterations 30 -congestion_report_file $build/logs/6_route_congestion.rpt -verbose {*}$congestion
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 5 -format end
 puts [format "route: global route WNS %.3f ns, TNS %.3f ns, hold %.3f ns" \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
-# Repair on global-route parasitics, except where congestion is allowed, since the repair's incremental routes
-# stop on it (GRT-0232)
-if {!$route_allow_congestion} {
-    global_route -start_incremental
-    repair_timing -setup -repair_tns 100 -max_passes 5
-    repair_timing -hold -hold_margin $hold_margin
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $build/logs/6_route_congestion_repair.rpt
-    estimate_parasitics -global_routing
-    puts [format "route: repaired WNS %.3f ns, TNS %.3f ns, hold %.3f ns" \
-        [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
-}
 
 # Repair antennas on the global routes
 repair_antennas -iterations 5 -ratio_margin 30 {*}$congestion

@@ -100,6 +100,26 @@ the figure.
      - 0 (router)
      - 547,097 (60%)
      - 2026-12-22
+   * - ``part_final_2`` (:doc:`part_final_2`)
+     - psr_part
+     - GDS, sign-off
+     - -0.556
+     - -
+     - 0.023
+     - 0
+     - 0 (router)
+     - 571,644 (62%)
+     - 2026-12-22
+   * - ``part_final_3`` (:doc:`part_final_3`)
+     - psr_part
+     - ECO, GDS, sign-off
+     - -0.236
+     - -0.733
+     - -0.040
+     - 0
+     - 0 (router)
+     - 572,734 (62%)
+     - 2026-12-22
    * - ``top_route_1``
      - psr_top
      - global route repair, stopped (GRT-0232)
@@ -110,14 +130,40 @@ the figure.
      - -
      - -
      - 2026-12-22
+   * - ``top_route_2`` (:doc:`top_route_2`)
+     - psr_top
+     - global route, stopped
+     - -
+     - -
+     - -
+     - 3,980
+     - -
+     - -
+     - 2026-12-22
+   * - ``top_final_1`` (:doc:`top_final_1`)
+     - psr_top
+     - ECO, GDS
+     - -0.085
+     - -0.085
+     - 0.044
+     - 0
+     - 1 (router, 2 markers)
+     - 4,464,625 (87%)
+     - 2026-12-22
 
-``part_final_1`` gives sign-off's figures (extracted, maximum RC). The flow's
-own extraction of the same database read a WNS of 0.512 ns and a hold of
--0.614 ns. ``top_route_1`` ran on the abstract of the placed partition, whose
+``part_final_1``, ``part_final_2`` and ``part_final_3`` give sign-off's
+figures (extracted, maximum RC). The flow's own extraction of
+``part_final_1`` read a WNS of 0.512 ns and a hold of -0.614 ns, because it
+wrote the SPEF without reading it back. ``top_final_1`` gives the flow's
+figures after its ECO, on the partition's abstract views, which are
+estimates. ``top_route_1`` ran on the abstract of the placed partition, whose
 timing model has no clock latency, so its hold figure shows only that the
 abstract was stale.
 
-The routed partition:
+The routed partition and top:
 
 .. image:: psr_part.png
+   :width: 400
+
+.. image:: psr_top.png
    :width: 400

@@ -73,6 +73,11 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set leaf_cluster_size 8
 set leaf_cluster_diameter 60
 set root_buffer_distance 100
+set sram_clock_cell sg13g2_buf_8
+set sram_clock_reach 15.0
+set balance_stages 10
+set balance_tolerance 0.05
+set block_clock_latency 1.51
 set hold_margin 0.03
 
 # Routing
@@ -80,3 +85,7 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route_iterations 64
 set route_allow_congestion 1
 set crossing_gap 20.0
+
+# Routed ECO
+set eco_setup_margin 0.1
+set eco_hold_margin 0.05
