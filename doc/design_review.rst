@@ -92,7 +92,7 @@ and the state of that item.
      - A queue for each of the 24 input and output pairs makes depth 8 about
        10,000 cells and one step about 1,300. The partition is counted at its
        first synthesis and its planned size corrected without added logic.
-     - first synthesis counts in the run records
+     - first synthesis counts in the specification's Size section
    * - R9
      - The top's clock spurs to the partitions ran on Metal5, breaking the rule
        of TopMetal1 trunks at the top.
@@ -100,13 +100,13 @@ and the state of that item.
      - Double-width TopMetal1 legs with gaps in the spine's TopMetal1 straps,
        fed from TopMetal2, and a via stack onto the partition's Metal5 clock
        pin.
-     - trunk segment report on the routed top (not run yet)
+     - trunk segment report on the routed top: open, the legs of run ``top_final_1`` are on Metal2 to Metal5
    * - R10
      - Port buffers in the edge channels sit on Metal1 rails that no vertical
        supply layer reaches, so the grid check fails.
      - medium
      - A TopMetal1 VDD and VSS pair runs down every channel that holds cells.
-     - grid and ir of the top (not run yet)
+     - grid of the top passes in the sign-off run of ``top_final_1``; ir not yet read
    * - R11
      - Turned maps in a 320 um spine left an 82 um strip for 370 map pins and
        204 bus signals, and their turned supply pins ran parallel to Metal5.
@@ -114,7 +114,7 @@ and the state of that item.
      - The crossbar queues make the spine about 500 um, so the maps stand
        unturned at its north end with 40 um corridors, and Metal5 straps cross
        their supply pins.
-     - top floorplan and global route, macros and grid of the top (not run yet)
+     - global route of ``top_final_1`` with no overflow, and the grid of the top in its sign-off run
    * - R12
      - The trace write-back word needs 34 bits with a type field.
      - medium

@@ -19,9 +19,40 @@ PART_STRIDE = 0x10000
 SAME_WORD = 400
 WRAP_WORDS = [10, 100, 300, 500]
 
+# Age ladder of the stamp-wrap scenario: cluster 0 neurons from 64 on
+# increment both halves of word pairs in every partition
+LADDER_NEURON = 64
+LADDER_OFFSET = 8
+
 
 def same_word(part):
     return SAME_WORD + 16 * part
+
+
+def ladder_pairs():
+    """Return (step, even word) for each word pair of the ladder. A pair written in step t is
+    next read by the scrub of its block, so each age from 1 to 7 is read once from stamp a and
+    once from its complement 15 - a. Pairs in blocks 1, 3 and 5 are read again 8 steps after
+    each scrub, from odd stamps, while the other blocks give age 8 from even stamps."""
+    plan = [(a, (2 * a) % 8) for a in range(1, 8)]
+    plan += [(15 - a, 7) for a in range(1, 8)]
+    plan += [(0, block) for block in (1, 3, 5)]
+    used = {}
+    pairs = []
+    for step, block in plan:
+        slot = used.get(block, 0)
+        used[block] = slot + 1
+        pairs.append((step, 64 * block + LADDER_OFFSET + 2 * slot))
+    return pairs
+
+
+def ladder_neurons():
+    """Return (neuron, group) for both halves of both words of every ladder pair."""
+    neurons = []
+    for k, (_, word) in enumerate(ladder_pairs()):
+        for j, group in enumerate([2 * word, 2 * word + 2, 2 * word + 1, 2 * word + 3]):
+            neurons.append((LADDER_NEURON + 4 * k + j, group))
+    return neurons
 
 
 def forward_table(part, rng, pool):
@@ -46,6 +77,9 @@ def forward_table(part, rng, pool):
         table[36 + k] = (1 << part, 2 * word + (part & 1), 0)
     table[40] = (1 << part, 2 * base + 1, 0)
     table[41] = (1 << part, 2 * (base + 8), 0)
+    if part == 0:
+        for neuron, group in ladder_neurons():
+            table[neuron] = (0xF, group, 0)
     return {n: m.forward_entry(*v) for n, v in table.items()}
 
 
@@ -203,7 +237,45 @@ def stamp_wrap_plans(steps=20):
                 posts.append((31, 0))
             plan.append((spikes, posts))
         plans.append(plan)
+
+    # ladder spikes, far enough apart that each reads the last one's result from the bank
+    neurons = ladder_neurons()
+    for k, (step, _) in enumerate(ladder_pairs()):
+        first = neurons[4 * k][0]
+        plans[step][0][0].extend([(first, 2), (first + 1, 0), (first + 2, 5), (first + 3, 0), (first, 5), (first + 1, 0)])
     return plans
+
+
+def age_coverage(router, plans):
+    """Run plans on router and return the (partition, bank, half, age, bit, value) cases of a
+    stored stamp that some read of a non-zero trace met, ages 0 to 8."""
+    seen = set()
+    original = m.Partition.update
+
+    def update(part, word, stamp, half=None):
+        for h in (0, 1):
+            value, stored = part.trace[word][h]
+            age = (stamp - stored) % 16
+            if value and age <= 8:
+                for bit in range(4):
+                    seen.add((part.index, word & 1, h, age, bit, (stored >> bit) & 1))
+        original(part, word, stamp, half)
+
+    m.Partition.update = update
+    try:
+        for plan in plans:
+            _, words = cluster_stream(plan)
+            router.run_step(words)
+    finally:
+        m.Partition.update = original
+    return seen
+
+
+def missing_age_cases():
+    """Return the age cases that the stamp-wrap scenario leaves out."""
+    seen = age_coverage(build_tables()[0], stamp_wrap_plans())
+    return [(p, b, h, a, bit, v) for p in range(4) for b in range(2) for h in range(2) for a in range(9)
+            for bit in range(4) for v in range(2) if (p, b, h, a, bit, v) not in seen]
 
 
 def write_file(name, rows, widths=None):
@@ -240,10 +312,17 @@ def main():
     write_file("same_trace.hex", stimulus_rows(stimulus, len(plans)))
     write_file("same_trace_expect.hex", expected + [(END, 0)])
 
+    # check that the stamp-wrap scenario reads every age from both values of every stamp bit
+    missing = missing_age_cases()
+    if missing:
+        sys.exit("stamp-wrap scenario misses %d age cases, first %s" % (len(missing), missing[0]))
+    print("stamp-wrap scenario reads ages 0 to 8 from both values of every stamp bit")
+
     # write stamp-wrap scenario
     router, _ = build_tables()
     plans = stamp_wrap_plans()
-    raw = [(p, w) for p in range(4) for w in WRAP_WORDS + [64 * b + 33 for b in range(8)] + [511]]
+    ladder = [word + k for _, word in ladder_pairs() for k in (0, 1)]
+    raw = [(p, w) for p in range(4) for w in WRAP_WORDS + [64 * b + 33 for b in range(8)] + [511] + ladder]
     stimulus, expected = run_scenario(router, plans, raw)
     write_file("stamp_wrap.hex", stimulus_rows(stimulus, len(plans)))
     write_file("stamp_wrap_expect.hex", expected + [(END, 0)])

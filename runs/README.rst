@@ -30,6 +30,26 @@ the figure.
      - -
      - 547,097 (60%)
      - 2026-12-22
+   * - ``part_place_2``
+     - psr_part
+     - placement (trace banks read into their own registers)
+     - -0.035
+     - -0.069
+     - -
+     - -
+     - -
+     - -
+     - 2026-12-22
+   * - ``top_place_2``
+     - psr_top
+     - placement (``XBAR_DEPTH`` 6, partition abstract)
+     - 0.219
+     - 0.000
+     - -
+     - -
+     - -
+     - -
+     - 2026-12-22
    * - ``part_cts_1`` (:doc:`part_cts_1`)
      - psr_part
      - clock tree

@@ -4,6 +4,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+import gen_cases  # noqa: E402
 import psr_model as m  # noqa: E402
 
 
@@ -66,6 +67,14 @@ def test_stamp_wrap():
     part.trace[9] = [[2000, 1], [0, 1]]
     part.update(9, 1 + 16)
     assert part.trace[9][0] == [2000, 1]
+
+
+def test_stamp_wrap_scenario_reads_every_age():
+    # every partition, bank and half meets ages 0 to 8 with each stamp bit at 0 and at 1
+    assert gen_cases.missing_age_cases() == []
+    words = [word for _, word in gen_cases.ladder_pairs()]
+    assert len(set(words)) == len(words)
+    assert not set(words + [w + 1 for w in words]) & set(gen_cases.WRAP_WORDS)
 
 
 def test_group_word_ranges():
