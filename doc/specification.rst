@@ -567,6 +567,6 @@ planned size is corrected to 7,200 cells without adding logic. One step of
 crossbar depth moves the top by about 1,700 cells, not 1,300, and depth 6 is
 the nearest to the planned top. The router then has about 42,700 cells in all.
 The locked cell ceilings (32,000 for the partition and 25,000 for the top) are
-unchanged. The partition core at 54% is 923.0 x 1,015.1 um, and the top die
-2,440.3 x 2,090.3 um with a 554.2 um spine (placement run of the first full
-synthesis).
+unchanged. At 54% the partition die is 923.0 x 1,030.2 um, and the top die
+2,440.3 x 2,120.6 um with a 554.2 um spine and 20 um channels (runs
+``part_place_2`` and ``top_place_2``).
