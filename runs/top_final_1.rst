@@ -86,3 +86,25 @@ The routed top:
 
 .. image:: psr_top.png
    :width: 400
+
+Sign-off of the timing and layout groups
+----------------------------------------
+
+The whole sign-off run of this database did not complete, so the groups
+timing and layout were run alone (``signoff run signoff/psr_top.toml --only
+timing,layout``), and structure and crossings apart. Placement, antennas,
+grid, parasitics, corners, macros, exceptions, constraints, power (39.8 mW)
+and IR drop (0.170%) pass. The misses:
+
+.. code-block:: text
+
+   setup/func/slow_1p08V_125C_eol -0.012134 ns, chiplink_in_valid to u_chiplink.chiplink_in_ready
+   hold/func/fast_1p32V_m40C_eol -0.010924 ns, u_part3/cfg_rdata[7] to u_cdc_bridge.fabric_rdata[7]; 7 endpoints
+   hold/shift/slow_1p08V_125C_eol -1.572 ns, u_ahb_slave.bridge_addr[12] to u_cfg_master.addr_q[12]; 51 endpoints
+   slew/typ_1p20V_25C 167.22 ps (at most 150), u_chiplink.out_buffer_valid[0]/CLK
+   slew/func/slow_1p08V_125C_eol 31 pins over; worst crossing_buffer_10315673/A 1.934 ns
+
+The shift-mode hold misses are the bridge's crossing fields: in ``shift``
+both clock ports carry ``clk_scan``, so the fabric-to-router fields become
+paths of one clock with no hold repair behind them. DRC, LVS and the
+function group have not run on the top's layout.

@@ -12,8 +12,9 @@ placed four times in the top `psr_top`, with 18 SRAMs in all.
 
 **Status: not signed off.** Both levels reach GDS on their designed
 floorplans. The partition's whole sign-off run is OPEN on setup, hold, SRAM
-pin slew and the record, and the top's first whole run had not ended when
-these figures were taken. Every open item is listed in `signoff/pending`.
+pin slew and the record. The top has been judged by the sign-off groups
+timing and layout only, with structure and crossings run apart; its DRC,
+LVS and function checks have not run on its layout yet. Every open item is listed in `signoff/pending`.
 The figures below come from the runs named in the table, made on the RTL
 of commit 1f5535b.
 
@@ -23,17 +24,17 @@ of commit 1f5535b.
 |---|---|---|---|
 | Setup at `slow_1p08V_125C_eol`, partition | slack >= 0 at 8.5 ns | -0.236 ns (8 endpoints, decay stage) | sign-off of `part_final_3` |
 | Hold at every corner, partition | slack >= 0 | -0.040 ns at `fast_1p32V_m40C_eol` | sign-off of `part_final_3` |
-| Setup and hold, top (flow, on the partition abstract) | slack >= 0 | -0.085 / +0.044 ns, estimate | `top_final_1` |
+| Setup / hold in `func`, top (the partition by its timing model) | slack >= 0 | -0.012 ns / -0.011 ns; `shift` hold -1.57 ns on crossing fields | sign-off groups timing and layout of `top_final_1` |
 | Placed slack at `slow_1p08V_125C_eol`, partition / top | >= -0.425 ns | -0.035 / +0.219 ns | `part_place_2`, `top_place_2` |
 | Forward events accepted per 1,000 cycles | >= 1000 | 1000 | bench `workload` |
 | Trace updates per 1,000 cycles | >= 2000 | 2000 | bench `workload` |
 | Forward latency | <= 10 cycles | 8 | bench `latency` |
 | Reverse spike to first write-back | <= 13 cycles | 12 | bench `latency` |
 | Clock insertion, any sink | <= 5.1 ns | partition 1.51 ns mean; across both levels not measured on routed data | sign-off of `part_final_3` |
-| Clock skew across both levels | <= 0.7 ns | not measured on routed data (1.28 ns estimated at placement) | `clock-tree-estimate` |
+| Clock skew across both levels | <= 0.7 ns | not measured on routed data (1.28 ns estimated at placement); the top's own registers spread 2.07 ns | `clock-tree-estimate`, sign-off of `top_final_1` |
 | Clock pin slew at typical, partition | <= 150 ps | 146 ps | sign-off of `part_final_3` |
 | Max transition, data | <= 1.0 ns | met; 8 SRAM input pins exceed their own 0.595 ns limit (0.84 ns) | sign-off of `part_final_3` |
-| Static IR drop, partition | <= 1.5% | 0.076% | sign-off of `part_final_3` |
+| Static IR drop, partition / top | <= 1.5% each | 0.076% / 0.170% | sign-off of `part_final_3`, `top_final_1` |
 | Partition utilization at floorplan | 54% | 54.2% | `part_place_2` |
 | Cells, partition / top (first synthesis) | planned 16,000 / 12,500, ceiling 32,000 / 25,000 | 7,171 / 13,860 (`XBAR_DEPTH` 6) | first synthesis |
 | Top channels | <= 30 um | 20 um | `top_final_1` floorplan |
@@ -55,7 +56,9 @@ DRC, LVS, antennas, grid, IR drop and power; scan shift through every chain.
 Open: the partition's decay-stage setup path and a few hold and SRAM pin
 limits; the top's clock legs, which must run on TopMetal1 over gaps in the
 spine's supply straps; one Metal5 short at a partition clock pin; the top's
-whole sign-off run; flat timing, clock insertion and skew across the levels
+setup, hold and shift-mode hold at the bridge's crossing fields, its clock
+skew and slew on split nets; the top's DRC, LVS and function checks on its
+layout; flat timing, clock insertion and skew across the levels
 and grid current density on the final data; the scripted ECO of the top; RTL
 freeze. `signoff/pending` gives the figure and cause of each open sign-off
 item.
