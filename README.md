@@ -4,8 +4,8 @@ Pelister-SR is the spike router of an automotive neuromorphic sensor processor.
 It moves 32-bit spike events between four neuron clusters and a chip link,
 keeps a presynaptic eligibility trace for each axon group, and writes traces
 back to the clusters when a post-synaptic neuron fires. It is built on IHP
-SG13G2 for a 15-year, 125 C mission profile and runs at 117.6 MHz (8.5 ns) at
-the slow corner at end of life. The partition `psr_part` is hardened once and
+SG13G2 for a 15-year, 125 C mission profile, and its target is 117.6 MHz
+(8.5 ns) at the slow corner at end of life. The partition `psr_part` is hardened once and
 placed four times in the top `psr_top`, with 18 SRAMs in all.
 
 <img src="runs/psr_part.png" width="240" alt="Routed psr_part">
@@ -14,7 +14,8 @@ placed four times in the top `psr_top`, with 18 SRAMs in all.
 floorplans. The partition's whole sign-off run is OPEN on setup, hold, SRAM
 pin slew and the record. The top has been judged by the sign-off groups
 timing and layout only, with structure and crossings run apart; its DRC,
-LVS and function checks have not run on its layout yet. Every open item is listed in `signoff/pending`.
+LVS and function checks have not run on its layout yet. Every open item is
+listed in `signoff/pending`.
 The figures below come from the runs named in the table, made on the RTL
 of commit 1f5535b.
 
