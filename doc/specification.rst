@@ -570,3 +570,39 @@ The locked cell ceilings (32,000 for the partition and 25,000 for the top) are
 unchanged. At 54% the partition die is 923.0 x 1,030.2 um, and the top die
 2,440.3 x 2,120.6 um with a 554.2 um spine and 20 um channels (runs
 ``part_place_2`` and ``top_place_2``).
+
+Model checking
+--------------
+
+The phase protocol and the trace pipeline were model-checked in Murphi before
+their RTL was written (Protocol models, Results). You run them with ``make
+model``. The phase model has two partitions, the chip-link port and a remote
+chip that can run one step ahead, with crossbar queues and link FIFOs of depth
+2. The trace model has two words, one in each bank, and follows the pipeline
+cycle by cycle. Both pass, and each of four faulty variants (``make
+model-faults``) is caught.
+
+The models settled these points of this specification:
+
+- The chip-link input is a register that opens when the forward phase opens
+  and closes when the remote marker is taken, and it is closed at reset.
+  With it open at reset, a remote event is delivered outside its step.
+- The forward phase may close only once the remote chip has taken the link
+  marker. Without that condition a step closes with no link marker sent.
+- With the link disabled, the chip-link output is done once it holds all
+  local end-of-forward markers. Reporting done when the forward phase opens
+  leaves a stale marker in a queue that a later enabled step would count.
+- The forwarding must cover the commands of the three cycles before a read.
+  With two, a read captured at the edge of an older write sees the old word.
+- A configuration access to a trace word must wait for the pipeline to
+  drain, otherwise a read misses an update in flight and a write is
+  overwritten by it. With exactly three cycles of forwarding, no result from
+  before the access can reach a command after it.
+
+The models leave out the scrub phase as a phase of its own (it is folded
+into the end of the reverse phase), changes of the link enable between
+steps, decay arithmetic (a trace is halved whenever its stamp is behind the
+step), and values beyond 0 to 3. The bench covers each counterexample: an
+early remote marker and a stalled link in ``chiplink``, increments three
+cycles apart in ``same_trace``, and trace accesses during updates in
+``ahb_load``.

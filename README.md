@@ -85,12 +85,11 @@ Icarus Verilog, KLayout, Python 3 with pytest, the IHP SG13G2 kit in
 
 ## Documents
 
-- `doc/specification.rst`: the specification, with floorplan, clocking and the
-  derived sizes.
-- `doc/interface.rst`: ports, word formats, registers and the outcome where
-  requests meet.
-- `doc/integration.rst`: notes for chip integration.
-- `doc/design_review.rst`: the review findings and the run that covers each.
-- `model/murphi/findings.rst`: what the protocol models check and found.
-- `runs/README.rst`: the table of flow runs and a record of each that decided
-  something.
+The documents are in reStructuredText. Pelister-SR specification gives the
+design with its floorplan, clocking and derived sizes. Pelister-SR interface
+gives the ports, word formats, registers and the outcome wherever requests
+meet. Pelister-SR integration notes are for the chip team, and Pelister-SR
+design review holds the review findings with the run that covers each. These
+four are in `doc/`. Protocol models, beside the Murphi models, says what the
+models check and found. Runs, in `runs/`, holds the table of flow runs and a
+record of each run that decided something.
