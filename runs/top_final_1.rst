@@ -106,5 +106,11 @@ and IR drop (0.170%) pass. The misses:
 
 The shift-mode hold misses are the bridge's crossing fields: in ``shift``
 both clock ports carry ``clk_scan``, so the fabric-to-router fields become
-paths of one clock with no hold repair behind them. DRC, LVS and the
-function group have not run on the top's layout.
+paths of one clock with no hold repair behind them. The checks drc and lvs,
+run alone, gave a clean LVS and one DRC marker:
+
+.. code-block:: text
+
+   fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.' at (953.57, 0.41) in psr_top
+
+The function group has not run on the top's layout.

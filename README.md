@@ -13,8 +13,9 @@ placed four times in the top `psr_top`, with 18 SRAMs in all.
 **Status: not signed off.** Both levels reach GDS on their designed
 floorplans. The partition's whole sign-off run is OPEN on setup, hold, SRAM
 pin slew and the record. The top has been judged by the sign-off groups
-timing and layout only, with structure and crossings run apart; its DRC,
-LVS and function checks have not run on its layout yet. Every open item is
+timing and layout and the checks structure, crossings, DRC and LVS, each
+run apart. Its LVS passes and its DRC has one Metal2 spacing marker on the
+south edge. Its function checks have not run on its layout yet. Every open item is
 listed in `signoff/pending`.
 The figures below come from the runs named in the table, made on the RTL
 of commit 1f5535b.
@@ -41,6 +42,7 @@ of commit 1f5535b.
 | Top channels | <= 30 um | 20 um | `top_final_1` floorplan |
 | Clock trunks, partition / top | double width on Metal5 / TopMetal1 | partition met; top legs and branch on Metal2 to Metal5 | `trunk_report` |
 | DRC, LVS, antennas, partition | clean | clean | sign-off of `part_final_3` |
+| DRC, LVS, antennas, top | clean | 1 DRC marker (M2.b); LVS and antennas clean | sign-off of `top_final_1` |
 | Scan shift through every chain | pattern out after the chain length | 16 partition chains of 361 and top chains of 1643, 1643, 1642 and 100 pass | `scan-shift` |
 | Coverage, lines and branches | >= 90% | pass | sign-off `coverage` |
 | Mutants caught | >= 26 of 30, >= 14 of 20 control | 27 of 30, control above its bar | sign-off `mutants` |
@@ -59,7 +61,7 @@ limits; the top's clock legs, which must run on TopMetal1 over gaps in the
 spine's supply straps; one Metal5 short at a partition clock pin; the top's
 setup, hold and shift-mode hold at the bridge's crossing fields, its clock
 skew and slew on split nets; the top's DRC, LVS and function checks on its
-layout; flat timing, clock insertion and skew across the levels
+layout; the top's one DRC marker; flat timing, clock insertion and skew across the levels
 and grid current density on the final data; the scripted ECO of the top; RTL
 freeze. `signoff/pending` gives the figure and cause of each open sign-off
 item.
