@@ -60,9 +60,9 @@ Open: the partition's decay-stage setup path and a few hold and SRAM pin
 limits; the top's clock legs, which must run on TopMetal1 over gaps in the
 spine's supply straps; one Metal5 short at a partition clock pin; the top's
 setup, hold and shift-mode hold at the bridge's crossing fields, its clock
-skew and slew on split nets; the top's DRC, LVS and function checks on its
-layout; the top's one DRC marker; flat timing, clock insertion and skew across the levels
-and grid current density on the final data; the scripted ECO of the top; RTL
+skew and slew on split nets; the top's one DRC marker and its function checks
+on its layout; flat timing, clock insertion and skew across the levels and
+grid current density on the final data; the scripted ECO of the top; RTL
 freeze. `signoff/pending` gives the figure and cause of each open sign-off
 item.
 
