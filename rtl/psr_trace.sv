@@ -310,9 +310,11 @@ module psr_trace #(
     // The decay stage holds the multiplier and has no time to spare, so the age is registered one-hot here.
     // Each stamp is compared with the stamp of every age, which is ready long before the late bank data.
     // Each bank has its own registers with no multiplexer in front, because the two banks lie far apart.
+    // Both banks' registers load on every read and the bank not read loads zeros, so the decay stage
+    // takes the OR of the two with no bank select: a registered select with a fanout of 64 crossed
+    // bank 0 twice and left the stage 0.24 ns short at the slow end-of-life corner.
     logic [1:0]  read_clk;
     logic [1:0]  bank_load;
-    logic        read_bank_q;
     logic [31:0] bank_dout [2];
     logic [31:0] read_data_bank [2];
     logic [15:0] even_age_bank [2];
@@ -338,7 +340,7 @@ module psr_trace #(
 
         psr_clock_gate u_read_gate (
             .clk        (clk),
-            .enable     (bank_load[bank]),
+            .enable     (read_load),
             .test_enable(scan_en),
             .gated_clk  (read_clk[bank])
         );
@@ -351,9 +353,9 @@ module psr_trace #(
         end
 
         always_ff @(posedge read_clk[bank]) begin
-            data_q <= bank_dout[bank];
-            even_age_q <= even_age_next;
-            odd_age_q <= odd_age_next;
+            data_q <= bank_load[bank] ? bank_dout[bank] : 32'd0;
+            even_age_q <= bank_load[bank] ? even_age_next : 16'd0;
+            odd_age_q <= bank_load[bank] ? odd_age_next : 16'd0;
         end
 
         assign read_data_bank[bank] = data_q;
@@ -361,18 +363,10 @@ module psr_trace #(
         assign odd_age_bank[bank] = odd_age_q;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            read_bank_q <= 1'b0;
-        end else if (read_load) begin
-            read_bank_q <= read_bank;
-        end
-    end
-
-    // Select the bank that was read
-    assign read_data = read_data_bank[read_bank_q];
-    assign even_age = even_age_bank[read_bank_q];
-    assign odd_age = odd_age_bank[read_bank_q];
+    // Take the bank that was read: the other holds zeros
+    assign read_data = read_data_bank[0] | read_data_bank[1];
+    assign even_age = even_age_bank[0] | even_age_bank[1];
+    assign odd_age = odd_age_bank[0] | odd_age_bank[1];
 
     // Stage 3, both traces decayed to the current step
     // An age of 0 bypasses the multiplier, because no 12-bit factor holds 1.0.
