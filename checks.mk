@@ -3,7 +3,7 @@
 CHECKS_LOG = build/checks
 
 .PHONY: scan-shift scan-shift-bad flat-timing flat-timing-estimate clock-tree clock-tree-estimate clock-tree-bad \
-	grid-current grid-current-bad
+	grid-current grid-current-bad reset-sim-netlist reset-sim-netlist-bad
 
 # Scan shift through every chain of both levels
 scan-shift:
@@ -19,6 +19,24 @@ scan-shift-bad:
 		echo "scan: the cut chain failed as expected"; \
 	else \
 		echo "scan: the cut chain was not caught"; exit 1; \
+	fi
+
+# Four-state reset simulation on the final netlists of both levels
+reset-sim-netlist:
+	scripts/reset_sim.sh --netlist
+
+reset-sim-netlist-bad:
+	@echo "reset-sim: an unapplied router reset on the netlists must fail"
+	@mkdir -p $(CHECKS_LOG)
+	@scripts/reset_sim.sh --netlist --bad no_router >$(CHECKS_LOG)/reset_sim_netlist_bad.log 2>&1; \
+	status=$$?; grep -E '^(reset_sim: (running|passed|failed)|reset X check|router_ready|FAIL (router|[0-9]+ failed)|PASS)' \
+		$(CHECKS_LOG)/reset_sim_netlist_bad.log; \
+	if [ $$status -ne 0 ] && grep -q '^reset X check, fault mode no_router' $(CHECKS_LOG)/reset_sim_netlist_bad.log \
+		&& grep -qE '^FAIL [0-9]+ failed checks' $(CHECKS_LOG)/reset_sim_netlist_bad.log \
+		&& ! grep -q '^PASS' $(CHECKS_LOG)/reset_sim_netlist_bad.log; then \
+		echo "reset-sim: the unapplied router reset failed as expected"; \
+	else \
+		echo "reset-sim: the unapplied router reset was not caught"; exit 1; \
 	fi
 
 # Flat timing of the top with all four partitions

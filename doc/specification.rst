@@ -170,6 +170,13 @@ A forwarded result already carries the current stamp, so its d is 0, and only
 the 12-bit add and saturate follow the select. This path must close in one cycle
 at the aged slow corner.
 
+Each bank has its own read register beside its port A, with the word's two
+stamps compared against every age there. Both banks' registers load on every
+read, and the bank that was not read loads zeros, so the decay stage takes the
+OR of the two registers with no bank select. A registered bank select with a
+fanout of 64 left the decay stage 0.236 ns short at the aged slow corner in the
+sign-off of run ``part_final_3``, and was removed for that reason.
+
 The group expander issues one word per cycle and issues the first word of the
 next group in the cycle after the last word of the previous group, because the
 throughput goal of two traces per cycle leaves no room for a bubble.

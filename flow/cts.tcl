@@ -26,15 +26,18 @@ set die [$block getDieArea]
 set horizontal [expr {[$pin_box xMin] <= [$die xMin] || [$pin_box xMax] >= [$die xMax]}]
 
 # Put a buffer on the trunk line at a legal site, fixed so that legalization moves the logic around it
-proc row_at {y} {
+# Rows are split around hardened blocks, so the row has to hold x as well as y
+proc row_at {x y} {
     foreach row [[ord::get_db_block] getRows] {
         set box [$row getBBox]
-        if {[um $y] >= [$box yMin] && [um $y] < [$box yMax]} { return $row }
+        if {[um $y] >= [$box yMin] && [um $y] < [$box yMax] && [um $x] >= [$box xMin] && [um $x] < [$box xMax]} {
+            return $row
+        }
     }
-    error "cts: no row at y $y"
+    error "cts: no row at ($x, $y)"
 }
 proc place_buffer {name master x y} {
-    set row [row_at $y]
+    set row [row_at $x $y]
     set site [expr {[[$row getSite] getWidth]}]
     set row_box [$row getBBox]
     set x [expr {max([$row_box xMin], min([$row_box xMax] - [$master getWidth], round([um $x] / double($site)) * $site))}]
@@ -297,6 +300,11 @@ for {set stage 0} {[llength $leg_nets] && $stage < $balance_stages} {incr stage}
             -location [lmap value [[$driver getInst] getLocation] {dbu $value}] -buffer_name $name -net_name ${name}_net
     }
     estimate_parasitics -placement
+}
+
+# The level's own tree steps, where it has them
+if {[file exists flow/$level/tree.tcl]} {
+    source flow/$level/tree.tcl
 }
 
 # Repair setup, then hold at both aged corners, then legalize

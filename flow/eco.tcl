@@ -57,24 +57,59 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 
-# Strengthen the drivers of SRAM pins over the SRAMs' own slew limit, which the repair does not read
-set stronger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Buffer SRAM pins beside the macro where the slew or the load nears the SRAM's own limit, which the repair does
+# not read. An input over eco_macro_pin_slew gets a buffer of its own at the pin; an output that drives more than
+# eco_macro_pin_load gets a buffer at the pin that takes all its loads. Upsizing the far driver did not serve: the long wires
+# were driven by the repair's own single-strength wire buffers.
+set macro_pin_index 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $macros} continue
     foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
         set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        if {[get_property $pin slew_max] <= $macro_pin_slew} continue
-        set driver [[$iterm getNet] getFirstOutput]
-        if {$driver eq "NULL" || ![dict exists $stronger [[[$driver getInst] getMaster] getName]]} continue
-        set master [dict get $stronger [[[$driver getInst] getMaster] getName]]
-        replace_cell [[$driver getInst] getName] $master
-        puts "eco: [[$driver getInst] getName] to $master for [get_full_name $pin]"
+        set sta_net [get_nets -of_objects $pin]
+        if {[$iterm isInputSignal]} {
+            if {[get_property $pin slew_max] <= $eco_macro_pin_slew} continue
+            set loads [list $pin]
+        } elseif {[$iterm isOutputSignal]} {
+            if {[$sta_net capacitance [sta::cmd_scene] max] <= $eco_macro_pin_load * 1e-12} continue
+            set loads [get_pins -of_objects $sta_net -filter direction==input]
+        } else {
+            continue
+        }
+        set box [$iterm getBBox]
+        set location [list [dbu [expr {([$box xMin] + [$box xMax]) / 2}]] [dbu [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        insert_buffer -net $sta_net -buffer_cell sg13g2_buf_4 -load_pins $loads -location $location \
+            -buffer_name macro_pin_buffer_$macro_pin_index -net_name macro_pin_net_$macro_pin_index
+        puts "eco: buffered [get_full_name $pin] at $location"
+        incr macro_pin_index
     }
 }
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin $eco_hold_margin
+puts "eco: $macro_pin_index SRAM pins buffered"
+
+# The level's own repairs, where it has them
+if {[file exists flow/$level/eco_repair.tcl]} {
+    source flow/$level/eco_repair.tcl
+}
+
+# Legalize with the unchanged cells locked, so that only new and resized cells move and few nets need new wires
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $locked] unchanged cells held in place"
 
 # Drop the wires of every net on a new, moved or resized cell, so that both routers take them again
 set touched {}
@@ -108,7 +143,9 @@ detailed_route {*}$route_args
 # Repair antennas that the new routes break
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     remove_fillers
-    repair_antennas -iterations 1
+    # The ECO's global route allowed congestion, and guides that the antenna repair marks congested stop the
+    # detailed router (DRT-0352)
+    repair_antennas -iterations 1 -allow_congestion
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     detailed_route {*}$route_args

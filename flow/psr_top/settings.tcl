@@ -77,7 +77,7 @@ set sram_clock_cell sg13g2_buf_8
 set sram_clock_reach 15.0
 set balance_stages 10
 set balance_tolerance 0.05
-set block_clock_latency 1.51
+set block_clock_latency 1.679
 set hold_margin 0.03
 
 # Routing
@@ -89,3 +89,7 @@ set crossing_gap 20.0
 # Routed ECO
 set eco_setup_margin 0.1
 set eco_hold_margin 0.05
+
+# Fabric clock delayed to the router clock's registers, one buffer at a time (flow/psr_top/tree.tcl)
+set fabric_balance_stages 24
+set fabric_delay_cell sg13g2_buf_4
