@@ -117,7 +117,9 @@ module psr_part (
     logic              trace_done;
     logic [31:0]       trace_rdata;
     logic [11:0]       trace_inc;
-    logic [15:1][11:0] decay_factor;
+    logic              factor_write;
+    logic [3:0]        factor_index;
+    logic [11:0]       factor_rdata;
 
     // BIST
     logic        bist_active;
@@ -254,7 +256,10 @@ module psr_part (
         .tw_word        (tw_word),
         .tw_pop         (tw_pop),
         .trace_inc      (trace_inc),
-        .decay_factor   (decay_factor),
+        .factor_write   (factor_write),
+        .factor_index   (factor_index),
+        .factor_wdata   (access_wdata[11:0]),
+        .factor_rdata   (factor_rdata),
         .cfg_start      (trace_start),
         .cfg_write      (access_write),
         .cfg_addr       (access_addr),
@@ -322,7 +327,9 @@ module psr_part (
         .trace_done   (trace_done),
         .trace_rdata  (trace_rdata),
         .trace_inc    (trace_inc),
-        .decay_factor (decay_factor),
+        .factor_write (factor_write),
+        .factor_index (factor_index),
+        .factor_rdata (factor_rdata),
         .fwd_accept   (fwd_accept),
         .rev_accept   (rev_accept),
         .word_error   (word_error),

@@ -21,7 +21,9 @@ module psr_part_cfg (
     input  logic              trace_done,
     input  logic [31:0]       trace_rdata,
     output logic [11:0]       trace_inc,
-    output logic [15:1][11:0] decay_factor,
+    output logic              factor_write,
+    output logic [3:0]        factor_index,
+    input  logic [11:0]       factor_rdata,
     input  logic              fwd_accept,
     input  logic              rev_accept,
     input  logic              word_error,
@@ -94,7 +96,7 @@ module psr_part_cfg (
     assign local_done = request && !table_hit && !trace_hit;
     assign register_write = request && register_hit && access_write;
 
-    // Trace increment and decay factors
+    // Trace increment
     // Every gate in front of a register with a reset is open during reset.
     // A reset that is low from time zero has no edge, so simulation applies it only at a clock edge.
     logic inc_clk;
@@ -114,28 +116,9 @@ module psr_part_cfg (
         end
     end
 
-    for (genvar d = 1; d < 16; d++) begin : g_decay
-        logic decay_clk;
-
-        psr_clock_gate u_decay_gate (
-            .clk        (clk),
-            .enable     ((register_write && index == 6'(d)) || !rst_n),
-            .test_enable(scan_en),
-            .gated_clk  (decay_clk)
-        );
-
-        logic [11:0] factor;
-
-        always_ff @(posedge decay_clk or negedge rst_n) begin
-            if (!rst_n) begin
-                factor <= 12'(4096 - 256 * d);
-            end else begin
-                factor <= access_wdata[11:0];
-            end
-        end
-
-        assign decay_factor[d] = factor;
-    end
+    // Write a decay factor in the trace unit, which holds the factors beside the decay stage
+    assign factor_write = register_write && index >= 6'd1 && index <= 6'd15;
+    assign factor_index = index[3:0];
 
     // Error counters and event counters
     // A write clears a counter, and the clear wins over an increment in the same cycle.
@@ -214,10 +197,6 @@ module psr_part_cfg (
     end
 
     // Read a register
-    logic [15:0][11:0] decay_table;
-
-    assign decay_table = {decay_factor, trace_inc};
-
     always_comb begin
         case (index)
             INDEX_TRACE_INC: register_data = {20'd0, trace_inc};
@@ -226,7 +205,7 @@ module psr_part_cfg (
             INDEX_FWD_COUNT: register_data = fwd_count;
             INDEX_REV_COUNT: register_data = rev_count;
             INDEX_PART_STATUS: register_data = {21'd0, scrub_block, seen_step, seen_phase, 1'b0, seq_ready};
-            default: register_data = {20'd0, decay_table[index[3:0]]};
+            default: register_data = {20'd0, factor_rdata};
         endcase
     end
 

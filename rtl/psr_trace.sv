@@ -22,7 +22,10 @@ module psr_trace #(
     output logic [31:0]       tw_word,
     input  logic              tw_pop,
     input  logic [11:0]       trace_inc,
-    input  logic [15:1][11:0] decay_factor,
+    input  logic              factor_write,
+    input  logic [3:0]        factor_index,
+    input  logic [11:0]       factor_wdata,
+    output logic [11:0]       factor_rdata,
     input  logic              cfg_start,
     input  logic              cfg_write,
     input  logic [8:0]        cfg_addr,
@@ -367,6 +370,37 @@ module psr_trace #(
     assign read_data = read_data_bank[0] | read_data_bank[1];
     assign even_age = even_age_bank[0] | even_age_bank[1];
     assign odd_age = odd_age_bank[0] | odd_age_bank[1];
+
+    // Decay factors
+    // The factors stand here rather than in the configuration unit, because the decay stage reads all of them
+    // and the configuration unit lies beyond bank 0. Every gate in front of a register with a reset is open
+    // during reset.
+    logic [15:1][11:0] decay_factor;
+
+    for (genvar d = 1; d < 16; d++) begin : g_decay
+        logic decay_clk;
+        logic [11:0] factor;
+
+        psr_clock_gate u_decay_gate (
+            .clk        (clk),
+            .enable     ((factor_write && factor_index == 4'(d)) || !rst_n),
+            .test_enable(scan_en),
+            .gated_clk  (decay_clk)
+        );
+
+        always_ff @(posedge decay_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                factor <= 12'(4096 - 256 * d);
+            end else begin
+                factor <= factor_wdata;
+            end
+        end
+
+        assign decay_factor[d] = factor;
+    end
+
+    // Read a factor back for the configuration unit
+    assign factor_rdata = factor_index == 4'd0 ? 12'd0 : decay_factor[factor_index];
 
     // Stage 3, both traces decayed to the current step
     // An age of 0 bypasses the multiplier, because no 12-bit factor holds 1.0.

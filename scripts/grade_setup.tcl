@@ -1,6 +1,9 @@
 #!/usr/bin/env tclsh
 # Long-life grade set-up
 
+# Take the cell views that sign-off reads, from the kit. The flow platform's copies are an older revision (0.1.3
+# against the kit's 0.1.4) whose delays left the flow 0.33 ns more optimistic than sign-off on the decay stage.
+set cell_lib_root $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_root $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set out [expr {$argc > 0 ? [lindex $argv 0] : "build/grade"}]
@@ -54,7 +57,7 @@ write_text $out/derate.tcl $derate
 
 # Check the transition limits against the kit
 set kit_limit 1e9
-foreach path [glob $platform/lib/sg13g2_stdcell_*.lib] {
+foreach path [glob $cell_lib_root/sg13g2_stdcell_*.lib] {
     if {[regexp {default_max_transition\s*:\s*([0-9.]+)} [read_text $path] -> value]} {
         set kit_limit [expr {min($kit_limit, $value)}]
     }
@@ -88,7 +91,7 @@ proc tighten_liberty {source target limit} {
 }
 
 foreach corner {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C} {
-    tighten_liberty $platform/lib/sg13g2_stdcell_$corner.lib $out/lib/sg13g2_stdcell_$corner.lib $data_transition
+    tighten_liberty $cell_lib_root/sg13g2_stdcell_$corner.lib $out/lib/sg13g2_stdcell_$corner.lib $data_transition
 }
 foreach macro $macros {
     foreach corner {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C} {
