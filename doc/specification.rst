@@ -175,7 +175,11 @@ stamps compared against every age there. Both banks' registers load on every
 read, and the bank that was not read loads zeros, so the decay stage takes the
 OR of the two registers with no bank select. A registered bank select with a
 fanout of 64 left the decay stage 0.236 ns short at the aged slow corner in the
-sign-off of run ``part_final_3``, and was removed for that reason.
+sign-off of run ``part_final_3``, and was removed for that reason. The 15
+decay factor registers stand in the trace unit beside the decay stage, and
+the configuration unit writes them and reads them back there. Held in the
+configuration unit, beyond bank 0, they drew the factor select across the
+bank and back, and the stage was 0.490 ns short in run ``part_final_4``.
 
 The group expander issues one word per cycle and issues the first word of the
 next group in the cycle after the last word of the previous group, because the
@@ -577,6 +581,15 @@ The locked cell ceilings (32,000 for the partition and 25,000 for the top) are
 unchanged. At 54% the partition die is 923.0 x 1,030.2 um, and the top die
 2,440.3 x 2,120.6 um with a 554.2 um spine and 20 um channels (runs
 ``part_place_2`` and ``top_place_2``).
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ffb9c12, the last RTL change (the
+decay factors moved into the trace unit). After the freeze, an RTL change
+needs a reason from a report, a review finding or a failing test, and its
+commit gives that reason. The misses that remain at sign-off are physical and
+are listed with their causes in ``signoff/pending``.
 
 Model checking
 --------------

@@ -269,6 +269,40 @@ set clock_tree_built 1
 read_sdc flow/$level.sdc
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
+
+# Delay every early leaf toward its clock's mean register arrival, one buffer a round. The tree builder balances
+# gated against free branches coarsely, and sign-off holds the port registers within 0.5 ns of the mean.
+set corner [lindex $psr_corners 0]
+foreach clock_name [concat $clock_port $other_clock_ports] {
+    for {set round 0} {$round < $leaf_balance_rounds} {incr round} {
+        set mean [mean_clock_arrival $clock_name $corner]
+        set leaves {}
+        foreach pin [get_pins -quiet [all_registers -clock_pins]] {
+            if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+            set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+            if {![dict exists $arrivals $clock_name $corner]} continue
+            set net [get_nets -of_objects $pin]
+            dict lappend leaves [get_full_name $net] [sta::time_sta_ui [dict get $arrivals $clock_name $corner]]
+        }
+        set delayed 0
+        dict for {name times} $leaves {
+            set leaf_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            if {$mean - $leaf_mean <= $leaf_balance_tolerance} continue
+            set net [get_nets $name]
+            set driver [get_pins -of_objects $net -filter direction==output]
+            if {$driver eq ""} continue
+            set location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] {dbu $value}]
+            insert_buffer -net $net -buffer_cell [lindex $clock_buffers 1] -load_pins [get_pins -of_objects $net -filter direction==input] \
+                -location $location -buffer_name clock_leaf_delay_${clock_name}_${round}_$delayed \
+                -net_name clock_leaf_delay_net_${clock_name}_${round}_$delayed
+            incr delayed
+        }
+        puts [format "cts: %s round %d, mean %.3f ns, %d of %d leaves delayed" $clock_name $round $mean $delayed [dict size $leaves]]
+        estimate_parasitics -placement
+        if {!$delayed} break
+    }
+}
+
 report_clock_skew
 catch {report_clock_latency -include_internal_latency}
 puts [format "cts: before repair WNS %.3f ns, TNS %.3f ns, hold %.3f ns" \

@@ -60,6 +60,9 @@ set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin
 
+# Time the repaired netlist on placement estimates, since the nets of new buffers have no extracted parasitics
+estimate_parasitics -placement
+
 # Buffer SRAM pins beside the macro where the slew or the load nears the SRAM's own limit, which the repair does
 # not read. An input over eco_macro_pin_slew gets a buffer of its own at the pin; an output that drives more than
 # eco_macro_pin_load gets a buffer at the pin that takes all its loads. Upsizing the far driver did not serve: the long wires
@@ -91,10 +94,35 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $macro_pin_index SRAM pins buffered"
 
-# The level's own repairs, where it has them
-if {[file exists flow/$level/eco_repair.tcl]} {
-    source flow/$level/eco_repair.tcl
+# Strengthen the clock buffer in front of any register clock pin whose slew nears the limit. Sign-off holds clock
+# pins to 150 ps at the typical corner, which the flow does not load; eco_clock_pin_slew stands for it at the aged
+# slow corner.
+set upsized 0
+foreach pin [get_pins -quiet [all_registers -clock_pins]] {
+    if {[get_property $pin slew_max] <= $eco_clock_pin_slew} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set driver [get_pins -quiet -of_objects $net -filter direction==output]
+    if {$driver eq ""} continue
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    set next [lsearch -exact $clock_buffers $master]
+    if {$next < 0} {
+        # Put a clock buffer behind a clock gate, which comes in one strength only
+        set location [lmap value [[sta::sta_to_db_inst $cell] getLocation] {dbu $value}]
+        insert_buffer -net $net -buffer_cell [lindex $clock_buffers end-1] -load_pins [get_pins -of_objects $net -filter direction==input] \
+            -location $location -buffer_name clock_pin_buffer_$upsized -net_name clock_pin_net_$upsized
+        puts "eco: buffered the loads of [get_full_name $cell] for [get_full_name $pin]"
+    } elseif {$next < [llength $clock_buffers] - 1} {
+        replace_cell [get_full_name $cell] [lindex $clock_buffers [expr {$next + 1}]]
+        puts "eco: [get_full_name $cell] to [lindex $clock_buffers [expr {$next + 1}]] for [get_full_name $pin]"
+    } else {
+        puts "eco: [get_full_name $pin] slew [format %.3f [get_property $pin slew_max]] ns behind $master, left as it is"
+        continue
+    }
+    incr upsized
 }
+puts "eco: $upsized clock drivers strengthened or buffered"
 
 # Legalize with the unchanged cells locked, so that only new and resized cells move and few nets need new wires
 set locked {}

@@ -166,7 +166,9 @@ foreach cluster {0 1 2 3} {
 set pair_width [expr {2 * $supply_strap_width + $channel_strap_spacing}]
 set pair_index [expr {floor(($map_x - $macro_halo - $pair_x) / $supply_strap_pitch) - 1}]
 set clock_x [expr {round(($pair_x + $pair_index * $supply_strap_pitch + ($supply_strap_pitch + $pair_width) / 2) / 0.48) * 0.48}]
-place_pin -pin_name $clock_port -layer Metal2 -location [list $clock_x 0] -pin_size {0.4 2.0} -force_to_die_boundary
+# Draw the pin at the kit's Metal2 width. At 0.4 um it stood 0.18 um from the pin that the pin placer put on
+# the next track (ahb_haddr[27]), a Metal2 spacing fault (M2.b) in runs top_final_1 and top_final_2.
+place_pin -pin_name $clock_port -layer Metal2 -location [list $clock_x 0] -pin_size {0.2 2.0} -force_to_die_boundary
 puts [format "floorplan: %s at %.2f um on the south edge" $clock_port $clock_x]
 
 # Bring the chip link in at the north end of the spine and the rest at the south end

@@ -92,7 +92,7 @@ route-top: place-top
 # Top ECO on the routed wires, then its database, netlist and GDS with the partition's layout merged
 final-top: route-top
 	@$(MAKE) --no-print-directory build/psr_top/6_route_max.spef
-	@$(FLOW_STAGE) psr_top 6_eco flow/eco.tcl build/psr_top/6_route.odb build/psr_top/6_route_max.spef build/psr_top/6_route_min.spef flow/psr_top/eco.tcl flow/psr_top/eco_repair.tcl $(TOP_INPUTS)
+	@$(FLOW_STAGE) psr_top 6_eco flow/eco.tcl build/psr_top/6_route.odb build/psr_top/6_route_max.spef build/psr_top/6_route_min.spef flow/psr_top/eco.tcl $(TOP_INPUTS)
 	@$(FLOW_STAGE) psr_top 6_final flow/finish.tcl build/psr_top/6_eco.odb $(TOP_INPUTS)
 	@flow/gds.sh psr_top $(TOP_SRAM_VIEWS) $(PART_SRAM_VIEWS) build/psr_part/psr_part.lef build/psr_part/6_final.gds
 	@flow/image.sh psr_top 6_final $(FLOW_SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef build/psr_part/psr_part.lef

@@ -10,6 +10,15 @@ work=$build/gds
 mkdir -p $work $build/logs
 log=$build/logs/6_gds.log
 
+# Skip when the final DEF, the views and this script are unchanged, so that a sign-off run reading the GDS is
+# not left without it
+hash=$(cat $build/6_final.def "$@" "$0" | sha256sum | cut -d' ' -f1)
+if [ -f $build/6_final.gds ] && [ -f $build/gds.hash ] && [ "$(cat $build/gds.hash)" = "$hash" ]; then
+    echo "gds: $level is up to date"
+    exit 0
+fi
+rm -f $build/gds.hash
+
 # Split the extra views into layouts and abstracts
 lefs=""
 gds=""
@@ -41,4 +50,5 @@ if grep -q '\[ERROR\]\|WARNING.*via' $log; then
     echo "gds: $level streamed with errors"
     exit 1
 fi
+echo "$hash" >$build/gds.hash
 echo "gds: wrote $build/6_final.gds"

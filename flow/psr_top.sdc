@@ -109,10 +109,18 @@ if {$mode eq "func"} {
     set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk_router] -to [get_clocks clk_fabric]
     # Bound words from the fabric to the router clock in the same way.
     set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_router]
-    # A bounded crossing has no hold relation between the two clocks.
-    set_false_path -hold -from [get_clocks clk_router] -to [get_clocks clk_fabric]
-    # Nor in the other direction.
-    set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_router]
+    if {[info exists ::psr_flow]} {
+        # Hold every crossing word for 1.4 ns in the flow, so that its hold repair covers shift mode. There both
+        # clock ports carry clk_scan and the two trees stand up to 1 ns apart at the bridge.
+        set_min_delay 1.4 -ignore_clock_latency -from [get_clocks clk_router] -to [get_clocks clk_fabric]
+        # And in the other direction.
+        set_min_delay 1.4 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_router]
+    } else {
+        # A bounded crossing has no hold relation between the two clocks.
+        set_false_path -hold -from [get_clocks clk_router] -to [get_clocks clk_fabric]
+        # Nor in the other direction.
+        set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_router]
+    }
 }
 
 # Resets

@@ -18,3 +18,6 @@ set eco_macro_pin_load 0.058
 
 # Hold margin of the routed repair. A margin of 0.05 ns left -0.04 ns at sign-off's fast aged corner on a scan path.
 set eco_hold_margin 0.1
+
+# Register clock pin slew at the aged slow corner above which the driving clock buffer is strengthened
+set eco_clock_pin_slew 0.2

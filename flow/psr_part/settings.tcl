@@ -71,6 +71,8 @@ set root_buffer_distance 100
 set sram_clock_cell sg13g2_buf_8
 set sram_clock_reach 15.0
 set hold_margin 0.03
+set leaf_balance_rounds 6
+set leaf_balance_tolerance 0.25
 
 # Routing
 set route_adjustments {Metal2 0.5 Metal3 0.5 Metal4 0.1 Metal5 0.1}

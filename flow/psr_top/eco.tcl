@@ -13,7 +13,7 @@ set eco_macro_pin_slew 0.55
 set eco_macro_pin_load 0.058
 
 # Register clock pin slew at the aged slow corner above which the driving clock buffer is strengthened
-set eco_clock_pin_slew 0.22
+set eco_clock_pin_slew 0.2
 
 # Hold margin of the routed repair. A margin of 0.05 ns left -0.011 ns at sign-off's fast aged corner.
 set eco_hold_margin 0.1

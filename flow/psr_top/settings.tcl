@@ -64,7 +64,8 @@ set macro_pin_slew 0.55
 set other_clock_ports {clk_fabric}
 set trunk_layer TopMetal1
 set trunk_cell sg13g2_buf_16
-set trunk_taps 8
+# Six taps and the two legs make eight loads on the centre buffer, IHP's fanout limit
+set trunk_taps 6
 set trunk_offset 0.0
 set trunk_split 1
 set trunk_min_segment 5.0
@@ -79,6 +80,8 @@ set balance_stages 10
 set balance_tolerance 0.05
 set block_clock_latency 1.679
 set hold_margin 0.03
+set leaf_balance_rounds 6
+set leaf_balance_tolerance 0.25
 
 # Routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -93,3 +96,7 @@ set eco_hold_margin 0.05
 # Fabric clock delayed to the router clock's registers, one buffer at a time (flow/psr_top/tree.tcl)
 set fabric_balance_stages 24
 set fabric_delay_cell sg13g2_buf_4
+# Aim the fabric registers this far below the router registers. Placement estimates put every clock wire on one
+# layer's RC, which reads the router clock's TopMetal1 trunk slow: in run top_final_2 the router registers read
+# 2.80 ns at the tree and 2.41 ns routed, the fabric registers 2.84 ns and 2.91 ns.
+set fabric_balance_offset 0.45

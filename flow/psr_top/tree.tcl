@@ -10,7 +10,7 @@ foreach other $other_clock_ports {
     set at_x [dbu [expr {([$box xMin] + [$box xMax]) / 2}]]
     set at_y [expr {min(max([dbu [expr {([$box yMin] + [$box yMax]) / 2}]], $core_bottom + 5.0), $core_top - 5.0)}]
     for {set stage 0} {$stage < $fabric_balance_stages} {incr stage} {
-        set target [mean_clock_arrival $clock_port $corner]
+        set target [expr {[mean_clock_arrival $clock_port $corner] - $fabric_balance_offset}]
         set mean [mean_clock_arrival $other $corner]
         puts [format "tree: %s registers at %.3f ns, %s registers at %.3f ns" $other $mean $clock_port $target]
         if {$target - $mean < $balance_tolerance} break
@@ -23,3 +23,11 @@ foreach other $other_clock_ports {
         estimate_parasitics -placement
     }
 }
+
+# Route the legs at the kit's width. The global router drops their double-width rule for congestion
+# (GRT-0273), but the detailed router kept it, and a 0.4 um leg on the track at the edge of u_part3's clock pin
+# clipped the abstract's obstruction below the pin (a Metal5 short in run top_final_2).
+foreach net $leg_nets {
+    $net setNonDefaultRule NULL
+}
+puts "tree: [llength $leg_nets] legs at the kit's width"

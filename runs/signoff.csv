@@ -1,0 +1,37 @@
+name,figure,value
+psr_part,bench_cycles,14276
+psr_part,bench_fwd_accept_per_kcycle,1000
+psr_part,bench_fwd_latency_cycles,8
+psr_part,bench_rev_latency_cycles,12
+psr_part,bench_trace_update_per_kcycle,2000
+psr_part,cell_area_um2,211563
+psr_part,core_area_um2,928804
+psr_part,die_area_um2,950916
+psr_part,excepted_endpoints,1130
+psr_part,exceptions,5
+psr_part,hold_slack_ns,0.02238
+psr_part,max_delays_ns,24.25
+psr_part,period_ns,8.5
+psr_part,power_mw,6.08884
+psr_part,setup_slack_ns,-0.490258
+psr_part,synth_cells,7846
+psr_part,timed_endpoints,8845
+psr_part,wire_length_um,1.04701e+06
+psr_top,bench_cycles,14276
+psr_top,bench_fwd_accept_per_kcycle,1000
+psr_top,bench_fwd_latency_cycles,8
+psr_top,bench_rev_latency_cycles,12
+psr_top,bench_trace_update_per_kcycle,2000
+psr_top,cell_area_um2,555923
+psr_top,core_area_um2,5.15239e+06
+psr_top,die_area_um2,5.17489e+06
+psr_top,excepted_endpoints,2844
+psr_top,exceptions,9
+psr_top,hold_slack_ns,-0.292518
+psr_top,max_delays_ns,32.75
+psr_top,period_ns,8.5
+psr_top,power_mw,41.5111
+psr_top,setup_slack_ns,-0.096072
+psr_top,synth_cells,14560
+psr_top,timed_endpoints,25785
+psr_top,wire_length_um,2.30447e+06
