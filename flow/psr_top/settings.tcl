@@ -78,7 +78,7 @@ set sram_clock_cell sg13g2_buf_8
 set sram_clock_reach 15.0
 set balance_stages 10
 set balance_tolerance 0.05
-set block_clock_latency 1.679
+set block_clock_latency 1.525
 set hold_margin 0.03
 set leaf_balance_rounds 6
 set leaf_balance_tolerance 0.25
