@@ -76,7 +76,7 @@ signoff-part: final-part abstract-part
 signoff-top: final-top signoff-part
 	$(SIGNOFF) run signoff/psr_top.toml -j $(CORES) --out build/signoff/psr_top
 
-own-checks: scan-shift reset-sim flat-timing clock-tree grid-current trunk-report check-floorplan
+own-checks: scan-shift reset-sim reset-sim-netlist flat-timing clock-tree grid-current trunk-report check-floorplan
 
 signoff: signoff-part signoff-top
 	$(MAKE) -k own-checks

@@ -176,10 +176,12 @@ read, and the bank that was not read loads zeros, so the decay stage takes the
 OR of the two registers with no bank select. A registered bank select with a
 fanout of 64 left the decay stage 0.236 ns short at the aged slow corner in the
 sign-off of run ``part_final_3``, and was removed for that reason. The 15
-decay factor registers stand in the trace unit beside the decay stage, and
-the configuration unit writes them and reads them back there. Held in the
-configuration unit, beyond bank 0, they drew the factor select across the
-bank and back, and the stage was 0.490 ns short in run ``part_final_4``.
+decay factor registers stand in the trace unit, and the configuration unit
+writes them and reads them back there. They were moved from the
+configuration unit, beyond bank 0, to draw the factor select toward the
+decay stage after the stage was 0.490 ns short in run ``part_final_4``. In
+run ``part_final_5`` the placer still put them above bank 0, and the stage
+met timing with the flow timed on the kit's own cell libraries.
 
 The group expander issues one word per cycle and issues the first word of the
 next group in the cycle after the last word of the previous group, because the

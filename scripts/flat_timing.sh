@@ -4,13 +4,14 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 corners="slow_1p08V_125C slow_1p08V_125C_eol typ_1p20V_25C fast_1p32V_m40C fast_1p32V_m40C_eol"
+modes="func shift"
 estimate=0
 check=slack
 export CLOCK_MAX_INSERTION=5.1 CLOCK_MAX_SKEW=0.7 CLOCK_MAX_SLEW=0.5
 while [ $# -gt 0 ]; do
     case $1 in
         --estimate) estimate=1; shift ;;
-        --clock-tree) check=clock_tree; corners=slow_1p08V_125C_eol; shift ;;
+        --clock-tree) check=clock_tree; corners=slow_1p08V_125C_eol; modes=func; shift ;;
         --max-insertion) CLOCK_MAX_INSERTION=$2; shift 2 ;;
         --max-skew) CLOCK_MAX_SKEW=$2; shift 2 ;;
         --max-clock-slew) CLOCK_MAX_SLEW=$2; shift 2 ;;
@@ -107,17 +108,18 @@ if [ $estimate = 1 ]; then
     [ $propagated = 0 ] && echo "$tag: ESTIMATE with ideal clocks, since a level has no clock tree"
 fi
 
-# Run one session for each corner
+# Run one session for each mode and corner
 failed=""
 results=""
+for mode in $modes; do
 for corner in $corners; do
     part_spef=$out/psr_part.spef
     top_spef=$out/psr_top.spef
     [ ${extracted[psr_part]} = 1 ] && part_spef=build/signoff/psr_part/parasitics/$corner.spef
     [ ${extracted[psr_top]} = 1 ] && top_spef=build/signoff/psr_top/parasitics/$corner.spef
-    log=$out/$corner.log
-    echo "$tag: timing $corner"
-    SIGNOFF_MODE=func SIGNOFF_CORNER=$corner FLAT_OUT=$out FLAT_CHECK=$check FLAT_PROPAGATED=$propagated \
+    log=$out/${mode}_$corner.log
+    echo "$tag: timing $corner in mode $mode"
+    SIGNOFF_MODE=$mode SIGNOFF_CORNER=$corner FLAT_OUT=$out FLAT_CHECK=$check FLAT_PROPAGATED=$propagated \
         FLAT_SOURCE="${source_note# }" FLAT_PART_NETLIST=$out/psr_part.v FLAT_TOP_NETLIST=$out/psr_top.v \
         FLAT_PART_SPEF=$part_spef FLAT_TOP_SPEF=$top_spef \
         timeout 3600 sta -threads 4 -no_splash -exit scripts/flat_timing.tcl >"$log" 2>&1
@@ -125,7 +127,7 @@ for corner in $corners; do
     grep -E "^(flat|clock):" "$log" | grep -v "^flat: result"
     if [ $status -ne 0 ] || grep -q '^Error' "$log"; then
         grep -E '^Error' "$log" | head -5
-        fail "the session at $corner stopped (status $status), see $log"
+        fail "the session at $corner in mode $mode stopped (status $status), see $log"
     fi
     if [ $check = slack ]; then
         line=$(grep '^flat: result' "$log") || fail "no result line in $log"
@@ -134,13 +136,14 @@ for corner in $corners; do
         grep -q '^clock: PASS' "$log" || failed="$failed $corner"
     fi
 done
+done
 
 # Judge the slack of every corner
 if [ $check = slack ]; then
-    printf '%s\n' "flat: corner                  setup WNS   setup TNS    hold WNS    hold TNS"
+    printf '%s\n' "flat: mode/corner                  setup WNS   setup TNS    hold WNS    hold TNS"
     while read -r _ _ corner _ setup_wns setup_tns _ hold_wns hold_tns _ unannotated; do
         [ -n "$corner" ] || continue
-        printf 'flat: %-22s %10.3f %11.3f %11.3f %11.3f\n' "$corner" "$setup_wns" "$setup_tns" "$hold_wns" "$hold_tns"
+        printf 'flat: %-28s %10.3f %11.3f %11.3f %11.3f\n' "$corner" "$setup_wns" "$setup_tns" "$hold_wns" "$hold_tns"
         if awk -v a="$setup_wns" -v b="$hold_wns" 'BEGIN { exit !(a < 0 || b < 0) }'; then
             failed="$failed $corner"
         fi
@@ -149,7 +152,7 @@ if [ $check = slack ]; then
             failed="$failed $corner"
         fi
     done <<<"$results"
-    [ $(grep -c '^flat: result' <<<"$results") = $(wc -w <<<"$corners") ] || fail "a corner gave no result"
+    [ $(grep -c '^flat: result' <<<"$results") = $(( $(wc -w <<<"$corners") * $(wc -w <<<"$modes") )) ] || fail "a corner gave no result"
 fi
 
 if [ "${no_tree:-0}" = 1 ]; then

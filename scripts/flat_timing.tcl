@@ -1,6 +1,7 @@
 # Flat timing of psr_top and its partitions
 
 set corner $::env(SIGNOFF_CORNER)
+set mode $::env(SIGNOFF_MODE)
 set out $::env(FLAT_OUT)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 puts "flat: $corner, mode $::env(SIGNOFF_MODE), $::env(FLAT_SOURCE)"
@@ -42,7 +43,7 @@ proc read_parasitics {} {
 }
 read_parasitics
 
-# Read the top constraints in mode func, timed as sign-off times them
+# Read the top constraints of the mode, timed as sign-off times them
 if {$::env(FLAT_PROPAGATED)} {
     set clock_tree_built 1
 }
@@ -60,12 +61,12 @@ sta::worst_slack -max
 read_parasitics
 
 # Count the drivers without parasitics that have loads; dummy clock loads and unused inputs have none
-report_parasitic_annotation -report_unannotated > $out/annotation_$corner.rpt
-set file [open $out/annotation_$corner.rpt]
+report_parasitic_annotation -report_unannotated > $out/annotation_${mode}_$corner.rpt
+set file [open $out/annotation_${mode}_$corner.rpt]
 set lines [split [read $file] \n]
 close $file
 if {![regexp {Found (\d+) unannotated drivers} [lindex $lines 0] -> listed]} {
-    error "flat: no count of unannotated drivers in $out/annotation_$corner.rpt"
+    error "flat: no count of unannotated drivers in $out/annotation_${mode}_$corner.rpt"
 }
 set unannotated 0
 foreach line $lines {
@@ -95,14 +96,15 @@ puts "flat: $listed drivers without parasitics, $unannotated of them with loads"
 if {$::env(FLAT_CHECK) eq "clock_tree"} {
     source scripts/clock_tree.tcl
 } else {
-    report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end > $out/setup_$corner.rpt
-    report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $out/setup_$corner.rpt
-    report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end > $out/hold_$corner.rpt
-    report_checks -path_delay min -fields {slew cap fanout} -digits 3 >> $out/hold_$corner.rpt
+    set report $out/${mode}_$corner
+    report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end > ${report}_setup.rpt
+    report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> ${report}_setup.rpt
+    report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end > ${report}_hold.rpt
+    report_checks -path_delay min -fields {slew cap fanout} -digits 3 >> ${report}_hold.rpt
     set setup_wns [sta::worst_slack -max]
     set setup_tns [sta::total_negative_slack -max]
     set hold_wns [sta::worst_slack -min]
     set hold_tns [sta::total_negative_slack -min]
-    puts [format "flat: result %s setup %.3f %.3f hold %.3f %.3f unannotated %d" $corner \
+    puts [format "flat: result %s/%s setup %.3f %.3f hold %.3f %.3f unannotated %d" $mode $corner \
         $setup_wns $setup_tns $hold_wns $hold_tns $unannotated]
 }

@@ -12,7 +12,7 @@ foreach other $other_clock_ports {
     for {set stage 0} {$stage < $fabric_balance_stages} {incr stage} {
         set target [expr {[mean_clock_arrival $clock_port $corner] - $fabric_balance_offset}]
         set mean [mean_clock_arrival $other $corner]
-        puts [format "tree: %s registers at %.3f ns, %s registers at %.3f ns" $other $mean $clock_port $target]
+        puts [format "tree: %s registers at %.3f ns, aimed at %.3f ns" $other $mean $target]
         if {$target - $mean < $balance_tolerance} break
         set net [$port_term getNet]
         set loads [lmap iterm [$net getITerms] {
@@ -31,3 +31,20 @@ foreach net $leg_nets {
     $net setNonDefaultRule NULL
 }
 puts "tree: [llength $leg_nets] legs at the kit's width"
+
+# Buffer any register clock pin that hangs far out on an inner net of the tree. The tree builder hangs a few
+# registers on the nets that feed its leaf buffers, and one of them read 196 ps at typical in run top_final_3
+# (limit 150 ps), where the ECO can only find the strongest buffer in front of it.
+set clock_pin_slew 0.2
+estimate_parasitics -placement
+set far_index 0
+foreach pin [get_pins -quiet [all_registers -clock_pins]] {
+    if {[get_property $pin slew_max] <= $clock_pin_slew} continue
+    set net [get_nets -of_objects $pin]
+    set location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] {dbu $value}]
+    insert_buffer -net $net -buffer_cell [lindex $clock_buffers end-1] -load_pins $pin -location $location \
+        -buffer_name clock_pin_buffer_$far_index -net_name clock_pin_net_$far_index
+    puts "tree: buffered [get_full_name $pin] beside its register"
+    incr far_index
+}
+puts "tree: $far_index register clock pins buffered"
