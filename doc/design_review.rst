@@ -100,13 +100,16 @@ and the state of that item.
      - Double-width TopMetal1 legs with gaps in the spine's TopMetal1 straps,
        fed from TopMetal2, and a via stack onto the partition's Metal5 clock
        pin.
-     - trunk segment report on the routed top: open, the legs of run ``top_final_1`` are on Metal2 to Metal5
+     - trunk segment report on the routed top: open. In run ``top_final_4`` the
+       branch runs on TopMetal1 at double width, and the legs run straight across
+       the spine on Metal5 at the kit's width (``signoff/pending``, row
+       ``trunk_report``)
    * - R10
      - Port buffers in the edge channels sit on Metal1 rails that no vertical
        supply layer reaches, so the grid check fails.
      - medium
      - A TopMetal1 VDD and VSS pair runs down every channel that holds cells.
-     - grid of the top passes in the sign-off run of ``top_final_1``; ir not yet read
+     - grid and ir of the top pass in the sign-off run of ``top_final_4``
    * - R11
      - Turned maps in a 320 um spine left an 82 um strip for 370 map pins and
        204 bus signals, and their turned supply pins ran parallel to Metal5.
@@ -114,7 +117,8 @@ and the state of that item.
      - The crossbar queues make the spine about 500 um, so the maps stand
        unturned at its north end with 40 um corridors, and Metal5 straps cross
        their supply pins.
-     - global route of ``top_final_1`` with no overflow, and the grid of the top in its sign-off run
+     - global route of ``top_final_4`` with no overflow, and the grid and macros
+       checks of its sign-off run
    * - R12
      - The trace write-back word needs 34 bits with a type field.
      - medium

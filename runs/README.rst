@@ -170,9 +170,60 @@ the figure.
      - 1 (router, 2 markers)
      - 4,464,625 (87%)
      - 2026-12-22
+   * - ``part_final_4`` (:doc:`part_final_4`)
+     - psr_part
+     - sign-off, FAIL
+     - -0.490
+     - -3.169
+     - 0.022
+     - 0
+     - 0
+     - 563,536 (60.7%)
+     - 2026-12-23
+   * - ``top_final_2`` (:doc:`top_final_2`)
+     - psr_top
+     - sign-off, FAIL
+     - -0.096
+     - -0.332
+     - -0.293 (shift)
+     - 0
+     - 1
+     - 4,458,563
+     - 2026-12-23
+   * - ``part_final_5`` (:doc:`part_final_5`)
+     - psr_part
+     - sign-off, OPEN
+     - 0.138
+     - 0.000
+     - 0.068
+     - 0
+     - 0
+     - 566,749 (61.2%)
+     - 2026-12-23
+   * - ``top_final_3`` (:doc:`top_final_3`)
+     - psr_top
+     - sign-off stopped in DRC
+     - 0.088 (flow)
+     - 0.000
+     - 0.098 (flow)
+     - 0
+     - -
+     - -
+     - 2026-12-23
+   * - ``top_final_4`` (:doc:`top_final_4`)
+     - psr_top
+     - sign-off, OPEN
+     - 0.089
+     - 0.000
+     - 0.098
+     - 0
+     - 0
+     - 4,460,026 (86.9%)
+     - 2026-12-23
 
-``part_final_1``, ``part_final_2`` and ``part_final_3`` give sign-off's
-figures (extracted, maximum RC). The flow's own extraction of
+``part_final_1`` to ``part_final_5``, ``top_final_2`` and ``top_final_4``
+give sign-off's figures (extracted, maximum RC), hold at the worst corner
+and mode. The flow's own extraction of
 ``part_final_1`` read a WNS of 0.512 ns and a hold of -0.614 ns, because it
 wrote the SPEF without reading it back. ``top_final_1`` gives the flow's
 figures after its ECO, on the partition's abstract views, which are
