@@ -579,10 +579,13 @@ The partition's units need less than half of the planned logic, and its
 planned size is corrected to 7,200 cells without adding logic. One step of
 crossbar depth moves the top by about 1,700 cells, not 1,300, and depth 6 is
 the nearest to the planned top. The router then has about 42,700 cells in all.
+On the frozen RTL the partition synthesizes to 7,230 cells (1,508
+flip-flops) and the top to 13,541, 42,461 in all (runs ``part_final_5`` and
+``top_final_4``).
 The locked cell ceilings (32,000 for the partition and 25,000 for the top) are
-unchanged. At 54% the partition die is 923.0 x 1,030.2 um, and the top die
-2,440.3 x 2,120.6 um with a 554.2 um spine and 20 um channels (runs
-``part_place_2`` and ``top_place_2``).
+unchanged. At 54% the partition die is 923.0 x 1,026.4 um, and the top die
+2,440.3 x 2,113.0 um with a 554.2 um spine and 20 um channels (runs
+``part_final_5`` and ``top_final_4``).
 
 RTL freeze
 ----------

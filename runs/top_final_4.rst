@@ -86,6 +86,34 @@ repair had already judged, so the split nets beside the maps now break the
 reads the branch at 1,802.0 of 1,834.1 um and the root trunk at 1,093.6 of
 1,203.2 um on TopMetal1 at double width; the legs run on Metal5.
 
+Checks across the levels
+------------------------
+
+The project's own checks ran on the sign-off data of ``part_final_5`` and
+``top_final_4`` (both netlists and their extracted parasitics in one STA
+session, the partition in all four places):
+
+.. code-block:: text
+
+   flat: mode/corner                  setup WNS   setup TNS    hold WNS    hold TNS
+   flat: func/slow_1p08V_125C              0.345       0.000       0.306       0.000
+   flat: func/slow_1p08V_125C_eol          0.136       0.000       0.269       0.000
+   flat: func/fast_1p32V_m40C_eol          2.493       0.000       0.068       0.000
+   flat: shift/slow_1p08V_125C_eol         9.170       0.000       0.269       0.000
+   flat: shift/fast_1p32V_m40C_eol        15.790       0.000       0.068       0.000
+   flat: PASS
+   clock: insertion 3.512 ns against 5.100 ns: met
+   clock: skew 1.580 ns against 0.700 ns: FAILED
+   clock: transition 0.307 ns at u_part2/clkbuf_leaf_13_clk_router/A against 0.500 ns: met
+   grid: all 532892 segments and via arrays within their DC limits
+   scan: PASS, all 20 chains shift
+   reset_sim: passed (final netlists of both levels)
+
+The skew runs from 1.932 ns at a BIST register of the partition to 3.512 ns
+at the trace unit's decay stage, which the partition's ECO clocks nine
+buffers late for its setup. The top's own registers span 2.258 to
+2.856 ns.
+
 The routed top:
 
 .. image:: psr_top.png
