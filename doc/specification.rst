@@ -527,7 +527,18 @@ partitions' clock pins. The spine's TopMetal1 supply straps leave a gap at those
 heights and are fed there from TopMetal2. The partition's clock pin is on Metal5
 at its inner edge, and the leg lands on it through a via stack. In the
 partition a double-width Metal5 trunk crosses the core and feeds the leaf tree,
-whose leaves drive at most 8 sinks each.
+whose leaves drive at most 8 sinks each. The built top does not have the
+TopMetal1 legs yet: in run ``top_final_4`` they run straight across the spine
+on Metal5 at the kit's width, and this is an open item.
+
+The fabric clock's tree is delayed after the port to meet the router
+clock's registers, because in shift mode both clock ports carry the scan
+clock and the bridge's crossing words and the port registers of both clocks
+are then timed against one another. The trace unit's decay stage is clocked
+nine buffers late and its read registers two buffers late, because the decay
+stage needs that time at the aged slow corner. That late clock is most of the
+skew across both levels (1.58 ns in runs ``part_final_5`` and
+``top_final_4``), which is over its limit and open.
 
 The insertion delay to any sink is at most 5.1 ns, to balance with the clusters
 on the same root, and the skew across both levels at most 0.7 ns. The estimate
