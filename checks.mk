@@ -2,8 +2,8 @@
 
 CHECKS_LOG = build/checks
 
-.PHONY: scan-shift scan-shift-bad flat-timing flat-timing-estimate clock-tree clock-tree-estimate clock-tree-bad \
-	grid-current grid-current-bad reset-sim-netlist reset-sim-netlist-bad
+.PHONY: check-grade check-grade-bad scan-shift scan-shift-bad flat-timing flat-timing-estimate clock-tree clock-tree-estimate clock-tree-bad \
+	clock-tree-skew-bad grid-current grid-current-bad reset-sim-netlist reset-sim-netlist-bad
 
 # Scan shift through every chain of both levels
 scan-shift:
@@ -64,6 +64,18 @@ clock-tree-bad:
 		echo "clock: the low limit was not caught"; exit 1; \
 	fi
 
+clock-tree-skew-bad:
+	@echo "clock: a skew limit of 0.1 ns and an SRAM clock lead of 1.0 ns must both fail"
+	@mkdir -p $(CHECKS_LOG)
+	@scripts/flat_timing.sh --estimate --clock-tree --max-skew 0.1 --sram-lead 1.0 >$(CHECKS_LOG)/clock_tree_skew_bad.log 2>&1; \
+	status=$$?; grep -E '^clock: (skew|SRAM read capture|FAIL|PASS)' $(CHECKS_LOG)/clock_tree_skew_bad.log; \
+	if [ $$status -ne 0 ] && grep -q '^clock: skew .* against 0.100 ns: FAILED' $(CHECKS_LOG)/clock_tree_skew_bad.log \
+		&& grep -q '^clock: SRAM read capture .* against 1.000 ns: FAILED' $(CHECKS_LOG)/clock_tree_skew_bad.log; then \
+		echo "clock: the low skew limit and the SRAM clock lead failed as expected"; \
+	else \
+		echo "clock: the low skew limit or the SRAM clock lead was not caught"; exit 1; \
+	fi
+
 # Grid current density against the kit's DC limits
 grid-current:
 	openroad -python -exit scripts/grid_current.py
@@ -78,4 +90,26 @@ grid-current-bad:
 		echo "grid: the segment over its limit failed as expected"; \
 	else \
 		echo "grid: the segment over its limit was not caught"; exit 1; \
+	fi
+
+# Grade values against the kit's own
+check-grade: grade
+	tclsh scripts/check_grade.tcl build/grade
+
+check-grade-bad:
+	@echo "grade: a loosened grade must fail"
+	@rm -rf build/grade_bad && mkdir -p build/grade_bad
+	@tclsh scripts/grade_setup.tcl build/grade_bad >build/grade_bad/setup.log 2>&1 && tclsh tests/cases/grade_loosen.tcl build/grade_bad
+	@tclsh scripts/check_grade.tcl build/grade_bad >build/grade_bad/check.log 2>&1; \
+	status=$$?; grep -vE ': ok$$' build/grade_bad/check.log; \
+	if [ $$status -ne 0 ] && [ $$(grep -c 'FAILED$$' build/grade_bad/check.log) = 10 ] \
+		&& [ $$(grep -c '^grade: derate .* late cell_delay 0.980 .*FAILED$$' build/grade_bad/check.log) = 5 ] \
+		&& grep -q '^grade: transition limit on the design 1.500 ns .*FAILED$$' build/grade_bad/check.log \
+		&& grep -q '^grade: sg13g2_stdcell_typ_1p20V_25C.lib .* 1 raised .*FAILED$$' build/grade_bad/check.log \
+		&& grep -q '^grade: sg13g2_stdcell_typ_1p20V_25C.lib .* 1 differ .*FAILED$$' build/grade_bad/check.log \
+		&& grep -q '^grade: clock_loose Metal5 width 0.150 .*FAILED$$' build/grade_bad/check.log \
+		&& grep -q '^grade: clock_loose Metal5 spacing 0.200 .*FAILED$$' build/grade_bad/check.log; then \
+		echo "grade: the loosened grade failed as expected"; \
+	else \
+		echo "grade: the loosened grade was not caught"; exit 1; \
 	fi
