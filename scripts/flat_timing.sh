@@ -7,7 +7,7 @@ corners="slow_1p08V_125C slow_1p08V_125C_eol typ_1p20V_25C fast_1p32V_m40C fast_
 modes="func shift"
 estimate=0
 check=slack
-export CLOCK_MAX_INSERTION=5.1 CLOCK_MAX_SKEW=0.7 CLOCK_MAX_SLEW=0.5
+export CLOCK_MAX_INSERTION=5.1 CLOCK_MAX_SKEW=0.7 CLOCK_MAX_SLEW=0.5 CLOCK_SRAM_LEAD=0
 while [ $# -gt 0 ]; do
     case $1 in
         --estimate) estimate=1; shift ;;
@@ -15,8 +15,9 @@ while [ $# -gt 0 ]; do
         --max-insertion) CLOCK_MAX_INSERTION=$2; shift 2 ;;
         --max-skew) CLOCK_MAX_SKEW=$2; shift 2 ;;
         --max-clock-slew) CLOCK_MAX_SLEW=$2; shift 2 ;;
+        --sram-lead) CLOCK_SRAM_LEAD=$2; shift 2 ;;
         *)
-            echo "flat: usage: scripts/flat_timing.sh [--estimate] [--clock-tree] [--max-insertion NS] [--max-skew NS] [--max-clock-slew NS]"
+            echo "flat: usage: scripts/flat_timing.sh [--estimate] [--clock-tree] [--max-insertion NS] [--max-skew NS] [--max-clock-slew NS] [--sram-lead NS]"
             echo "flat: FAIL"
             exit 2
             ;;
