@@ -11,6 +11,7 @@ all: place-part
 include flow/flow.mk
 include model/murphi/model.mk
 include checks.mk
+include flow/handoff.mk
 
 # Reference model
 model-test:
@@ -46,8 +47,19 @@ reset-sim:
 	scripts/reset_sim.sh
 
 reset-sim-bad:
-	@echo "reset-sim: an unapplied router reset must fail"
-	! scripts/reset_sim.sh --bad no_router
+	@mkdir -p build/checks
+	@for fault in no_router no_fabric; do \
+		echo "reset-sim: fault mode $$fault must fail"; \
+		scripts/reset_sim.sh --bad $$fault >build/checks/reset_sim_$$fault.log 2>&1; status=$$?; \
+		grep -E '^(reset X check|FAIL [0-9]+ failed|PASS)' build/checks/reset_sim_$$fault.log; \
+		if [ $$status -ne 0 ] && grep -q "^reset X check, fault mode $$fault" build/checks/reset_sim_$$fault.log \
+			&& grep -qE '^FAIL [0-9]+ failed checks' build/checks/reset_sim_$$fault.log \
+			&& ! grep -q '^PASS' build/checks/reset_sim_$$fault.log; then \
+			echo "reset-sim: fault mode $$fault failed as expected"; \
+		else \
+			echo "reset-sim: fault mode $$fault was not caught"; exit 1; \
+		fi; \
+	done
 
 # Continuous integration
 # The function checks and the physical checks share no build folder, so they run side by side.
@@ -76,7 +88,8 @@ signoff-part: final-part abstract-part
 signoff-top: final-top signoff-part
 	$(SIGNOFF) run signoff/psr_top.toml -j $(CORES) --out build/signoff/psr_top
 
-own-checks: scan-shift reset-sim reset-sim-netlist flat-timing clock-tree grid-current trunk-report check-floorplan
+own-checks: scan-shift reset-sim reset-sim-netlist flat-timing clock-tree grid-current trunk-report check-floorplan \
+	check-grade
 
 signoff: signoff-part signoff-top
 	$(MAKE) -k own-checks

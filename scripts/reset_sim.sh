@@ -58,7 +58,7 @@ for model in "${sram_models[@]}"; do
 done
 
 if [ $netlist = 0 ]; then
-    out=${RESET_SIM_DIR:-build/bench/reset_sim}
+    out=${RESET_SIM_DIR:-build/checks/reset/rtl}
     mkdir -p "$out"
 
     # Compile the RTL
@@ -67,7 +67,7 @@ if [ $netlist = 0 ]; then
         rtl/*.sv tb/psr_reset_tb.sv tb/cell_model_sg13g2_slgcp_1.v "${sram_models[@]}" \
         || fail "compile failed"
 else
-    out=${RESET_SIM_DIR:-build/bench/reset_sim_netlist}
+    out=${RESET_SIM_DIR:-build/checks/reset/netlist}
     mkdir -p "$out"
     cells=$stdcell/sg13g2_stdcell.v
     delayed_models=tb/cell_model_flop_delay.v
@@ -139,6 +139,13 @@ else
 fi
 
 # Run the bench and read its verdict
+echo "reset_sim: observed: every control output after release, the AHB response in reset, and four AHB reads"
+echo "reset_sim: not observed: the reset values of the bridge's ready, acknowledge and busy synchronizers in the"
+echo "reset_sim:   fabric domain and of the slave's response error flag reach no control output. The synchronizers"
+echo "reset_sim:   reload from router-side levels within two fabric cycles of release, before the slave takes an"
+echo "reset_sim:   address, and the error flag is loaded before every use. The reset to busy matters only for a"
+echo "reset_sim:   fabric reset alone during an access, which this bench does not apply. ahb_hrdata is checked only"
+echo "reset_sim:   in read responses."
 echo "reset_sim: running with fault mode $bad"
 status=0
 timeout 600 vvp -n "$out/psr_reset_tb.vvp" "+bad=$bad" | tee "$out/$bad.log" || status=$?
