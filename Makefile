@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 CORES ?= 4
 
-.PHONY: all test ci-function ci-physical model-test lint bench bench-part early reset-sim reset-sim-bad \
+.PHONY: all test ci-function ci-physical model-test lint bench bench-part early reset-sim reset-sim-bad mul-check mul-check-bad \
 	signoff signoff-part signoff-top own-checks handoff clean
 
 all: place-part
@@ -61,10 +61,20 @@ reset-sim-bad:
 		fi; \
 	done
 
+# Exhaustive check of the decay multiplier
+mul-check:
+	scripts/mul_check.sh
+
+mul-check-bad:
+	@echo "mul_check: the faulty multiplier must fail"
+	scripts/mul_check.sh --bad
+
 # Continuous integration
 # The function checks and the physical checks share no build folder, so they run side by side.
 ci-function:
 	$(MAKE) model-test
+	$(MAKE) mul-check
+	$(MAKE) mul-check-bad
 	$(MAKE) reset-sim
 	$(MAKE) reset-sim-bad
 	$(SIGNOFF) run signoff/psr_top.toml --only lock,design,bench,coverage,mutants -j $(CORES) --out build/signoff/psr_top.ci

@@ -170,18 +170,36 @@ A forwarded result already carries the current stamp, so its d is 0, and only
 the 12-bit add and saturate follow the select. This path must close in one cycle
 at the aged slow corner.
 
-Each bank has its own read register beside its port A, with the word's two
-stamps compared against every age there. Both banks' registers load on every
+Each bank has its own read register beside its port A. It takes the word and,
+for each of the word's two traces, the age d as a 4-bit value, formed there as
+the current stamp minus the stored stamp. Both banks' registers load on every
 read, and the bank that was not read loads zeros, so the decay stage takes the
-OR of the two registers with no bank select. A registered bank select with a
-fanout of 64 left the decay stage 0.236 ns short at the aged slow corner in the
-sign-off of run ``part_final_3``, and was removed for that reason. The 15
-decay factor registers stand in the trace unit, and the configuration unit
-writes them and reads them back there. They were moved from the
-configuration unit, beyond bank 0, to draw the factor select toward the
-decay stage after the stage was 0.490 ns short in run ``part_final_4``. In
-run ``part_final_5`` the placer still put them above bank 0, and the stage
-met timing with the flow timed on the kit's own cell libraries.
+OR of the two registers with no bank select.
+
+The decay stage decodes each age to one select line per factor, selects the
+factor, and multiplies the 12-bit trace by it in an array of twelve
+non-negative partial products, which a carry-save tree reduces to two vectors in
+five levels. Each trace is registered in that carry-save form: the upper 12 bits
+of both vectors, and for the lower 12 bits the carry generates of two 6-bit
+groups and the propagate of the upper group. The add stage completes the value
+with the carry into bit 12 and adds the increment in the same adder, and a
+forwarded result enters that adder with a zero carry vector. Since every partial
+product is non-negative, the upper halves and that carry add to exactly
+``value * DECAY[d] >> 12``. An age of 0 registers the stored value with zero
+carries. The carry-propagate add of the product was moved from the decay stage
+to the add stage because the stage lost 1.06 ns from placement to routing in
+run ``part_final_5`` and closed there only with its registers clocked about
+1.0 ns late. A radix-4 Booth array with its carry-propagate add in the stage was
+built first and kept 0.39 ns at placement. Its negative partial products wrap, so
+its carry-save vectors cannot be completed in the next stage from the upper
+halves alone. The pipeline depth, the forwarding window and every result are
+unchanged.
+
+The 15 decay factor registers stand in the trace unit, and the configuration
+unit writes them and reads them back there. A factor write is
+registered beside the factors and takes effect one cycle after the
+configuration unit takes it, which the order of a ``DECAY`` write against
+updates in flight allows (Pelister-SR interface, section Where requests meet).
 
 The group expander issues one word per cycle and issues the first word of the
 next group in the cycle after the last word of the previous group, because the

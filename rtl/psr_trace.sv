@@ -108,24 +108,35 @@ module psr_trace #(
     logic [31:0] read_data;
     logic        read_load;
     logic        read_bank;
-    logic [15:0][3:0] age_stamp;
-    logic [15:0] even_age;
-    logic [15:0] odd_age;
+    logic [3:0]  even_age;
+    logic [3:0]  odd_age;
+    logic [15:0] even_age_onehot;
+    logic [15:0] odd_age_onehot;
     logic [11:0] even_factor;
     logic [11:0] odd_factor;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [23:0] even_product;
-    logic [23:0] odd_product;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic [11:0] decay_even;
-    logic [11:0] decay_odd;
-    logic [23:0] decayed;
+    logic [11:0] even_mul_sum;
+    logic [11:0] even_mul_carry;
+    logic [1:0]  even_mul_generate;
+    logic        even_mul_propagate;
+    logic [11:0] odd_mul_sum;
+    logic [11:0] odd_mul_carry;
+    logic [1:0]  odd_mul_generate;
+    logic        odd_mul_propagate;
+    logic [23:0] decay_sum;
+    logic [23:0] decay_carry;
+    logic [1:0][2:0] decay_low;
+    logic [23:0] decayed_sum;
+    logic [23:0] decayed_carry;
+    logic [1:0][2:0] decayed_low;
     logic [23:0] result1;
     logic [23:0] result2;
     logic [23:0] result3;
     logic        result1_valid;
     logic        result2_valid;
-    logic [23:0] base_value;
+    logic [23:0] forward_value;
+    logic [23:0] base_sum;
+    logic [23:0] base_carry;
+    logic [1:0]  base_carry_low;
     logic [11:0] even_increment;
     logic [11:0] odd_increment;
     logic [12:0] even_sum;
@@ -309,35 +320,25 @@ module psr_trace #(
     assign read_load = stage1_valid || cfg_read1;
     assign read_bank = cfg_read1 ? cfg_addr[0] : stage1_word[0];
 
-    // Register each bank's read data and age at its own pins
-    // The decay stage holds the multiplier and has no time to spare, so the age is registered one-hot here.
-    // Each stamp is compared with the stamp of every age, which is ready long before the late bank data.
-    // Each bank has its own registers with no multiplexer in front, because the two banks lie far apart.
-    // Both banks' registers load on every read and the bank not read loads zeros, so the decay stage
-    // takes the OR of the two with no bank select: a registered select with a fanout of 64 crossed
-    // bank 0 twice and left the stage 0.24 ns short at the slow end-of-life corner.
+    // Register each bank's read data and the age of its two traces at its own pins
+    // Each bank has its own registers with no multiplexer in front, because the two banks lie far apart and the
+    // SRAM read leaves little time. The age is the step minus the stamp, a 4-bit subtract whose stamp bits each
+    // drive only a few gates. Both banks' registers load on every read and the bank not read loads zeros, so the
+    // decay stage takes the OR of the two with no bank select.
     logic [1:0]  read_clk;
     logic [1:0]  bank_load;
     logic [31:0] bank_dout [2];
     logic [31:0] read_data_bank [2];
-    logic [15:0] even_age_bank [2];
-    logic [15:0] odd_age_bank [2];
+    logic [3:0]  even_age_bank [2];
+    logic [3:0]  odd_age_bank [2];
 
     assign bank_dout[0] = bank0_a_dout;
     assign bank_dout[1] = bank1_a_dout;
 
-    always_comb begin
-        for (int d = 0; d < 16; d++) begin
-            age_stamp[d] = seen_step - 4'(d);
-        end
-    end
-
     for (genvar bank = 0; bank < 2; bank++) begin : g_read
-        logic [15:0] even_age_next;
-        logic [15:0] odd_age_next;
         logic [31:0] data_q;
-        logic [15:0] even_age_q;
-        logic [15:0] odd_age_q;
+        logic [3:0]  even_age_q;
+        logic [3:0]  odd_age_q;
 
         assign bank_load[bank] = read_load && (read_bank == 1'(bank));
 
@@ -348,17 +349,10 @@ module psr_trace #(
             .gated_clk  (read_clk[bank])
         );
 
-        always_comb begin
-            for (int d = 0; d < 16; d++) begin
-                even_age_next[d] = bank_dout[bank][15:12] == age_stamp[d];
-                odd_age_next[d] = bank_dout[bank][31:28] == age_stamp[d];
-            end
-        end
-
         always_ff @(posedge read_clk[bank]) begin
             data_q <= bank_load[bank] ? bank_dout[bank] : 32'd0;
-            even_age_q <= bank_load[bank] ? even_age_next : 16'd0;
-            odd_age_q <= bank_load[bank] ? odd_age_next : 16'd0;
+            even_age_q <= bank_load[bank] ? seen_step - bank_dout[bank][15:12] : 4'd0;
+            odd_age_q <= bank_load[bank] ? seen_step - bank_dout[bank][31:28] : 4'd0;
         end
 
         assign read_data_bank[bank] = data_q;
@@ -375,7 +369,36 @@ module psr_trace #(
     // The factors stand here rather than in the configuration unit, because the decay stage reads all of them
     // and the configuration unit lies beyond bank 0. Every gate in front of a register with a reset is open
     // during reset.
-    logic [15:1][11:0] decay_factor;
+    logic [15:0][11:0] decay_factor;
+    logic              factor_write_q;
+    logic [3:0]        factor_write_index;
+    logic [11:0]       factor_write_data;
+    logic              factor_write_clk;
+
+    assign decay_factor[0] = 12'd0;
+
+    // Register a factor write beside the factors, one cycle after the configuration unit takes it
+    // The write crosses bank 0 from the configuration unit, and a write may take effect before or after any
+    // update in flight.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            factor_write_q <= 1'b0;
+        end else begin
+            factor_write_q <= factor_write;
+        end
+    end
+
+    psr_clock_gate u_factor_write_gate (
+        .clk        (clk),
+        .enable     (factor_write),
+        .test_enable(scan_en),
+        .gated_clk  (factor_write_clk)
+    );
+
+    always_ff @(posedge factor_write_clk) begin
+        factor_write_index <= factor_index;
+        factor_write_data <= factor_wdata;
+    end
 
     for (genvar d = 1; d < 16; d++) begin : g_decay
         logic decay_clk;
@@ -383,7 +406,7 @@ module psr_trace #(
 
         psr_clock_gate u_decay_gate (
             .clk        (clk),
-            .enable     ((factor_write && factor_index == 4'(d)) || !rst_n),
+            .enable     ((factor_write_q && factor_write_index == 4'(d)) || !rst_n),
             .test_enable(scan_en),
             .gated_clk  (decay_clk)
         );
@@ -392,7 +415,7 @@ module psr_trace #(
             if (!rst_n) begin
                 factor <= 12'(4096 - 256 * d);
             end else begin
-                factor <= factor_wdata;
+                factor <= factor_write_data;
             end
         end
 
@@ -400,23 +423,52 @@ module psr_trace #(
     end
 
     // Read a factor back for the configuration unit
-    assign factor_rdata = factor_index == 4'd0 ? 12'd0 : decay_factor[factor_index];
+    assign factor_rdata = decay_factor[factor_index];
 
     // Stage 3, both traces decayed to the current step
-    // An age of 0 bypasses the multiplier, because no 12-bit factor holds 1.0.
+    // The age is decoded to one bit per factor, so each bit drives only one factor's select. The decayed traces are
+    // registered in carry-save form and the add stage completes them, because the carry-propagate add would leave
+    // this stage too little margin. An age of 0 bypasses the multiplier, because no 12-bit factor holds 1.0.
+    always_comb begin
+        even_age_onehot = 16'd0;
+        odd_age_onehot = 16'd0;
+        even_age_onehot[even_age] = 1'b1;
+        odd_age_onehot[odd_age] = 1'b1;
+    end
+
     always_comb begin
         even_factor = 12'd0;
         odd_factor = 12'd0;
         for (int d = 1; d < 16; d++) begin
-            even_factor = even_factor | ({12{even_age[d]}} & decay_factor[d]);
-            odd_factor = odd_factor | ({12{odd_age[d]}} & decay_factor[d]);
+            even_factor = even_factor | ({12{even_age_onehot[d]}} & decay_factor[d]);
+            odd_factor = odd_factor | ({12{odd_age_onehot[d]}} & decay_factor[d]);
         end
     end
 
-    assign even_product = {12'd0, read_data[11:0]} * {12'd0, even_factor};
-    assign odd_product = {12'd0, read_data[27:16]} * {12'd0, odd_factor};
-    assign decay_even = even_age[0] ? read_data[11:0] : even_product[23:12];
-    assign decay_odd = odd_age[0] ? read_data[27:16] : odd_product[23:12];
+    psr_decay_mul u_even_mul (
+        .value        (read_data[11:0]),
+        .factor       (even_factor),
+        .sum_high     (even_mul_sum),
+        .carry_high   (even_mul_carry),
+        .low_generate (even_mul_generate),
+        .low_propagate(even_mul_propagate)
+    );
+
+    psr_decay_mul u_odd_mul (
+        .value        (read_data[27:16]),
+        .factor       (odd_factor),
+        .sum_high     (odd_mul_sum),
+        .carry_high   (odd_mul_carry),
+        .low_generate (odd_mul_generate),
+        .low_propagate(odd_mul_propagate)
+    );
+
+    assign decay_sum[11:0] = even_age_onehot[0] ? read_data[11:0] : even_mul_sum;
+    assign decay_sum[23:12] = odd_age_onehot[0] ? read_data[27:16] : odd_mul_sum;
+    assign decay_carry[11:0] = even_age_onehot[0] ? 12'd0 : even_mul_carry;
+    assign decay_carry[23:12] = odd_age_onehot[0] ? 12'd0 : odd_mul_carry;
+    assign decay_low[0] = even_age_onehot[0] ? 3'd0 : {even_mul_propagate, even_mul_generate};
+    assign decay_low[1] = odd_age_onehot[0] ? 3'd0 : {odd_mul_propagate, odd_mul_generate};
 
     logic stage3_clk;
 
@@ -428,7 +480,9 @@ module psr_trace #(
     );
 
     always_ff @(posedge stage3_clk) begin
-        decayed <= {decay_odd, decay_even};
+        decayed_sum <= decay_sum;
+        decayed_carry <= decay_carry;
+        decayed_low <= decay_low;
         stage3_word <= stage2_word;
         stage3_increment <= stage2_increment;
         stage3_half <= stage2_half;
@@ -440,16 +494,20 @@ module psr_trace #(
     end
 
     // Select the newest value of the word
-    assign base_value = ({24{stage3_select[0]}} & decayed)
-                      | ({24{stage3_select[1]}} & result1)
-                      | ({24{stage3_select[2]}} & result2)
-                      | ({24{stage3_select[3]}} & result3);
+    // A forwarded result is complete, so its carry vector is zero.
+    assign forward_value = ({24{stage3_select[1]}} & result1)
+                         | ({24{stage3_select[2]}} & result2)
+                         | ({24{stage3_select[3]}} & result3);
+    assign base_sum = ({24{stage3_select[0]}} & decayed_sum) | forward_value;
+    assign base_carry = {24{stage3_select[0]}} & decayed_carry;
+    assign base_carry_low[0] = stage3_select[0] && (decayed_low[0][1] || (decayed_low[0][2] && decayed_low[0][0]));
+    assign base_carry_low[1] = stage3_select[0] && (decayed_low[1][1] || (decayed_low[1][2] && decayed_low[1][0]));
 
-    // Increment the addressed trace and saturate
+    // Complete the decayed value, increment the addressed trace and saturate
     assign even_increment = stage3_increment && !stage3_half ? trace_inc : 12'd0;
     assign odd_increment = stage3_increment && stage3_half ? trace_inc : 12'd0;
-    assign even_sum = {1'b0, base_value[11:0]} + {1'b0, even_increment};
-    assign odd_sum = {1'b0, base_value[23:12]} + {1'b0, odd_increment};
+    assign even_sum = {1'b0, base_sum[11:0]} + {1'b0, base_carry[11:0]} + {1'b0, even_increment} + 13'(base_carry_low[0]);
+    assign odd_sum = {1'b0, base_sum[23:12]} + {1'b0, base_carry[23:12]} + {1'b0, odd_increment} + 13'(base_carry_low[1]);
     assign new_even = even_sum[12] ? 12'hfff : even_sum[11:0];
     assign new_odd = odd_sum[12] ? 12'hfff : odd_sum[11:0];
 
