@@ -260,6 +260,62 @@ foreach inst $crowded {
     puts "cts: split the [llength $loads] loads of [$inst getName] among $groups buffers"
 }
 
+# Split every leaf whose clock pins lie on two sides of a macro, or on another side than its driver, one buffer
+# for each side among its clock pins, so that no leaf wire crosses a macro. A leaf across a trace bank gave its far registers 166 ps of clock slew at the typical corner
+# in run part_final_5 (limit 150 ps).
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+proc macro_side {box x y} {
+    if {$y >= [$box yMax]} { return above }
+    if {$y <= [$box yMin]} { return below }
+    if {$x <= [$box xMin]} { return left }
+    if {$x >= [$box xMax]} { return right }
+    return inside
+}
+set index 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend sinks $iterm }
+    }
+    if {![llength $sinks]} continue
+    if {[llength [lmap iterm $sinks {
+        set inst [$iterm getInst]
+        expr {[regexp {^(clkbuf|delaybuf|clock_)} [$inst getName]] || [[$inst getMaster] isBlock] ? 1 : [continue]}
+    }]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [regexp {^clock_(trunk|tap|leg)} [[$driver getInst] getName]]} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+    set all_xs [concat $xs $driver_x]
+    set all_ys [concat $ys $driver_y]
+    foreach box $macro_boxes {
+        if {[tcl::mathfunc::max {*}$all_xs] <= [$box xMin] || [tcl::mathfunc::min {*}$all_xs] >= [$box xMax]
+            || [tcl::mathfunc::max {*}$all_ys] <= [$box yMin] || [tcl::mathfunc::min {*}$all_ys] >= [$box yMax]} continue
+        set sides {}
+        foreach iterm $sinks x $xs y $ys {
+            dict lappend sides [macro_side $box $x $y] $iterm
+        }
+        if {[dict size $sides] < 2 && [dict keys $sides] eq [macro_side $box $driver_x $driver_y]} continue
+        dict for {side iterms} $sides {
+            set side_xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+            set side_ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+            set location [list [dbu [expr {[tcl::mathop::+ {*}$side_xs] / [llength $side_xs]}]] \
+                [dbu [expr {[tcl::mathop::+ {*}$side_ys] / [llength $side_ys]}]]]
+            insert_buffer -net [get_nets [$net getName]] -buffer_cell [lindex $clock_buffers end-1] \
+                -load_pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+                -location $location -buffer_name clock_side_$index -net_name clock_side_net_$index
+            incr index
+        }
+        puts "cts: split [$net getName] across a macro into [dict size $sides] sides"
+        break
+    }
+}
+
 # Connect the supplies of the new buffers and legalize the tree around the trunk buffers
 global_connect
 detailed_placement
@@ -270,24 +326,31 @@ read_sdc flow/$level.sdc
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
-# Delay every early leaf toward its clock's mean register arrival, one buffer a round. The tree builder balances
-# gated against free branches coarsely, and sign-off holds the port registers within 0.5 ns of the mean.
+# Delay every early leaf toward the late end of its clock's register arrivals, one buffer a round, until every
+# leaf lies within leaf_balance_window of the arrival that 98% of the registers reach. The tree builder balances
+# gated against free branches coarsely, the skew limit spans both levels, and sign-off holds the port registers
+# within 0.5 ns of the mean.
 set corner [lindex $psr_corners 0]
 foreach clock_name [concat $clock_port $other_clock_ports] {
     for {set round 0} {$round < $leaf_balance_rounds} {incr round} {
         set mean [mean_clock_arrival $clock_name $corner]
         set leaves {}
+        set all_times {}
         foreach pin [get_pins -quiet [all_registers -clock_pins]] {
             if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
             set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
             if {![dict exists $arrivals $clock_name $corner]} continue
             set net [get_nets -of_objects $pin]
-            dict lappend leaves [get_full_name $net] [sta::time_sta_ui [dict get $arrivals $clock_name $corner]]
+            set time [sta::time_sta_ui [dict get $arrivals $clock_name $corner]]
+            dict lappend leaves [get_full_name $net] $time
+            lappend all_times $time
         }
+        set all_times [lsort -real $all_times]
+        set late_end [lindex $all_times [expr {int(0.98 * ([llength $all_times] - 1))}]]
         set delayed 0
         dict for {name times} $leaves {
             set leaf_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-            if {$mean - $leaf_mean <= $leaf_balance_tolerance} continue
+            if {$late_end - $leaf_mean <= $leaf_balance_window} continue
             set net [get_nets $name]
             set driver [get_pins -of_objects $net -filter direction==output]
             if {$driver eq ""} continue
@@ -297,10 +360,55 @@ foreach clock_name [concat $clock_port $other_clock_ports] {
                 -net_name clock_leaf_delay_net_${clock_name}_${round}_$delayed
             incr delayed
         }
-        puts [format "cts: %s round %d, mean %.3f ns, %d of %d leaves delayed" $clock_name $round $mean $delayed [dict size $leaves]]
+        puts [format "cts: %s round %d, mean %.3f ns, late end %.3f ns, %d of %d leaves delayed" $clock_name $round $mean \
+            $late_end $delayed [dict size $leaves]]
         estimate_parasitics -placement
         if {!$delayed} break
     }
+}
+
+# Delay each SRAM's clock to sram_clock_lead ahead of the earliest register that takes its read data, one buffer
+# at a time in front of its clock buffer, stopping before a buffer would pass that aim. Straight from a tap, the
+# SRAMs were clocked 0.6 to 0.9 ns before the registers, which the skew limit counts.
+set corner [lindex $psr_corners 0]
+proc rise_arrival {pin} {
+    global clock_port corner
+    # Bring the arrivals up to date first
+    mean_clock_arrival $clock_port $corner
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrivals $clock_port $corner]} { return "" }
+    return [sta::time_sta_ui [dict get $arrivals $clock_port $corner]]
+}
+for {set index 0} {[$block findInst sram_clock_$index] ne "NULL"} {incr index} {
+    set buffer [$block findInst sram_clock_$index]
+    set macro [[lindex [lmap iterm [[[$buffer findITerm X] getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : [continue]}
+    }] 0] getInst]
+    set clock_pin [sta::find_pin [$macro getName]/[expr {[$macro findITerm A_CLK] ne "NULL" ? "A_CLK" : "CLK"}]]
+    set captures {}
+    foreach endpoint [get_fanout -from [get_pins [$macro getName]/A_DOUT*] -endpoints_only -flat] {
+        set register_clock [sta::find_pin [get_full_name [get_cells -of_objects $endpoint]]/CLK]
+        if {$register_clock eq "NULL" || $register_clock eq ""} continue
+        set arrival [rise_arrival $register_clock]
+        if {$arrival ne ""} { lappend captures $arrival }
+    }
+    if {![llength $captures]} {
+        error "cts: the read data of [$macro getName] reach no register"
+    }
+    set target [expr {[tcl::mathfunc::min {*}$captures] - $sram_clock_lead}]
+    set step 0.1
+    for {set stage 0} {$stage < $sram_clock_stages} {incr stage} {
+        set arrival [rise_arrival $clock_pin]
+        if {$arrival + $step > $target} break
+        set input [[$buffer findITerm A] getNet]
+        insert_buffer -net [get_nets [$input getName]] -buffer_cell [lindex $clock_buffers 0] \
+            -load_pins [get_pins sram_clock_$index/A] -location [lmap value [$buffer getLocation] {dbu $value}] \
+            -buffer_name sram_clock_delay_${index}_$stage -net_name sram_clock_delay_net_${index}_$stage
+        estimate_parasitics -placement
+        set step [expr {max(0.05, [rise_arrival $clock_pin] - $arrival)}]
+    }
+    puts [format "cts: %s clocked at %.3f ns after %d delay buffers, its earliest read register at %.3f ns" \
+        [$macro getName] [rise_arrival $clock_pin] $stage [tcl::mathfunc::min {*}$captures]]
 }
 
 report_clock_skew

@@ -172,6 +172,80 @@ foreach bterm [$block getBTerms] {
     puts "place: buffered [$bterm getName]"
 }
 
+# Put the drivers of SRAM inputs at the outer edge of each macro's halo, in front of their pins, so that a long
+# wire lies ahead of the driver, under the data limit, and not ahead of the SRAM pin with its tighter limit.
+# Pins of one net that lie apart, or that share their net with other loads, get a buffer there instead.
+proc placeable {x y} {
+    set block [ord::get_db_block]
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return 0 }
+    }
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} { return 1 }
+    }
+    return 0
+}
+proc halo_edge {macro_box x y} {
+    set step [ord::microns_to_dbu 1.0]
+    set direction [expr {$y - [$macro_box yMin] < [$macro_box yMax] - $y ? -1 : 1}]
+    set y [expr {$direction < 0 ? [$macro_box yMin] : [$macro_box yMax]}]
+    for {set distance 0} {$distance < 80} {incr distance} {
+        set y [expr {$y + $direction * $step}]
+        if {[placeable $x $y]} { return [list $x $y] }
+    }
+    error "place: no row within 80 um in front of a pin at [ord::dbu_to_microns $x] um"
+}
+set moved 0
+set buffered 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macros} continue
+    set groups {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [string match *CLK [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+        set box [$iterm getBBox]
+        dict lappend groups [$net getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+    dict for {name pins} $groups {
+        # Split the net's pins on this macro where they lie apart
+        set clusters {}
+        set cluster {}
+        foreach pin [lsort -integer -index 0 $pins] {
+            if {[llength $cluster] && [lindex $pin 0] - [lindex $cluster end 0] > [ord::microns_to_dbu $pin_driver_span]} {
+                lappend clusters $cluster
+                set cluster {}
+            }
+            lappend cluster $pin
+        }
+        lappend clusters $cluster
+        set net [$block findNet $name]
+        set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+        foreach cluster $clusters {
+            set xs [lmap pin $cluster {lindex $pin 0}]
+            set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+            lassign [halo_edge [$inst getBBox] $x [lindex $cluster 0 1]] x y
+            if {[llength $clusters] == 1 && $loads == [llength $cluster] && ![llength [$net getBTerms]]} {
+                set driver [[$net getFirstOutput] getInst]
+                $driver setLocation $x $y
+                $driver setPlacementStatus PLACED
+                incr moved
+            } else {
+                set sta_pins [lmap pin $cluster {get_pins [$inst getName]/[[[lindex $pin 2] getMTerm] getName]}]
+                insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_4 -load_pins $sta_pins \
+                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                    -buffer_name sram_pin_driver_$buffered -net_name sram_pin_driver_net_$buffered
+                incr buffered
+            }
+        }
+    }
+}
+puts "place: $moved SRAM pin drivers moved to the halo edge, $buffered SRAM pin groups buffered there"
+
 # Repair slew, capacitance, fanout and setup on placement parasitics
 puts "place: repairing the design"
 estimate_parasitics -placement
@@ -180,8 +254,8 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
-puts "place: repairing setup"
-repair_timing -setup -repair_tns 100
+puts "place: repairing setup with a margin of $place_setup_margin ns"
+repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100
 
 # Repair again what the setup repair resized or unbuffered
 unset_case_analysis [get_ports test_mode]

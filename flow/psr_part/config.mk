@@ -21,8 +21,13 @@ export ADDITIONAL_FAST_LIBS = $(foreach macro,$(PART_MACROS),$(SRAM_DIR)/lib/$(m
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 export ADDITIONAL_GDS = $(foreach macro,$(PART_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 
-# Map at the slow corner, and keep both extremes for later stages
-export LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+# Map at the slow corner with the kit's cell libraries, which sign-off reads too, and keep both extremes for
+# later stages. The flow platform's copies are an older revision.
+KIT_CELL_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+export SLOW_LIB_FILES = $(KIT_CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(KIT_CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(KIT_CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+export LIB_FILES = $(KIT_CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 export CORNERS = slow fast
 
 # Synthesis

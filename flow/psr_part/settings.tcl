@@ -44,6 +44,12 @@ set scan_ports {0 1 2 3}
 set place_density 0.60
 set tie_reach 30.0
 set macro_pin_slew 0.55
+# Pins of one net on one SRAM that lie further apart than this get a driver each at the halo edge
+set pin_driver_span 40.0
+# Setup margin of the placement repair. The trace unit's decay stage lost 1.06 ns from placement to routing in
+# run part_final_5, mostly to the clock tree's skew and the extracted wires, so placement must leave it that much.
+# A margin of 1.1 ns left the stage 1.057 ns after legalization, and 1.3 ns left it 1.34 ns.
+set place_setup_margin 1.3
 
 # Power grid
 set supply_strap_width 2.2
@@ -70,9 +76,13 @@ set leaf_cluster_diameter 60
 set root_buffer_distance 100
 set sram_clock_cell sg13g2_buf_8
 set sram_clock_reach 15.0
+# SRAM clocks are delayed to this lead ahead of the earliest register that takes their read data, by at most
+# this many buffers
+set sram_clock_lead 0.15
+set sram_clock_stages 12
 set hold_margin 0.03
 set leaf_balance_rounds 6
-set leaf_balance_tolerance 0.25
+set leaf_balance_window 0.3
 
 # Routing
 set route_adjustments {Metal2 0.5 Metal3 0.5 Metal4 0.1 Metal5 0.1}

@@ -59,6 +59,10 @@ set macro_strap_offset 2.0
 set place_density 0.60
 set tie_reach 30.0
 set macro_pin_slew 0.55
+# Pins of one net on one SRAM that lie further apart than this get a driver each at the halo edge
+set pin_driver_span 40.0
+# Setup margin of the placement repair
+set place_setup_margin 0.0
 
 # Clock tree
 set other_clock_ports {clk_fabric}
@@ -76,12 +80,16 @@ set leaf_cluster_diameter 60
 set root_buffer_distance 100
 set sram_clock_cell sg13g2_buf_8
 set sram_clock_reach 15.0
+# SRAM clocks are delayed to this lead ahead of the earliest register that takes their read data, by at most
+# this many buffers
+set sram_clock_lead 0.15
+set sram_clock_stages 12
 set balance_stages 10
 set balance_tolerance 0.05
 set block_clock_latency 1.525
 set hold_margin 0.03
 set leaf_balance_rounds 6
-set leaf_balance_tolerance 0.25
+set leaf_balance_window 0.3
 
 # Routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
