@@ -8,6 +8,7 @@
     "rtl/psr_clu_rx.sv",
     "rtl/psr_lookup.sv",
     "rtl/psr_xbar_rx.sv",
+    "rtl/psr_decay_mul.sv",
     "rtl/psr_trace.sv",
     "rtl/psr_clu_tx.sv",
     "rtl/psr_part_cfg.sv",
