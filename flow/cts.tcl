@@ -260,9 +260,11 @@ foreach inst $crowded {
     puts "cts: split the [llength $loads] loads of [$inst getName] among $groups buffers"
 }
 
-# Split every leaf whose clock pins lie on two sides of a macro, or on another side than its driver, one buffer
-# for each side among its clock pins, so that no leaf wire crosses a macro. A leaf across a trace bank gave its far registers 166 ps of clock slew at the typical corner
-# in run part_final_5 (limit 150 ps).
+# Split every leaf whose clock pins lie on two sides of a macro, one buffer for each side, so that no leaf wire
+# crosses a macro. A leaf across a trace bank gave its far registers 166 ps of clock slew at the typical corner
+# in run part_final_5 (limit 150 ps). A leaf whose pins all lie across a macro from its driver is left whole: a
+# buffer among them put seven port registers 0.66 ns after the mean in run part_final_6 (limit 0.5 ns), since
+# the route stage splits the crossing net beside the macro as well.
 set macro_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
@@ -300,7 +302,7 @@ foreach net [$block getNets] {
         foreach iterm $sinks x $xs y $ys {
             dict lappend sides [macro_side $box $x $y] $iterm
         }
-        if {[dict size $sides] < 2 && [dict keys $sides] eq [macro_side $box $driver_x $driver_y]} continue
+        if {[dict size $sides] < 2} continue
         dict for {side iterms} $sides {
             set side_xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
             set side_ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
