@@ -246,6 +246,32 @@ foreach inst [$block getInsts] {
 }
 puts "place: $moved SRAM pin drivers moved to the halo edge, $buffered SRAM pin groups buffered there"
 
+# Put each register that takes an SRAM output straight at its D pin at the halo edge in front of that pin, where
+# move_sram_receivers is set. The top's BIST took the inbound map's read data 1.8 mm away, which a read of 7.29 ns
+# at the aged slow corner cannot reach in one cycle with the map clocked with the registers.
+set receivers 0
+if {$move_sram_receivers} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $macros} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]} continue
+            set box [$iterm getBBox]
+            set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            foreach load [$net getITerms] {
+                set register [$load getInst]
+                if {![$load isInputSignal] || [[$load getMTerm] getName] ne "D" || [[$register getMaster] findMTerm CLK] eq "NULL"} continue
+                lassign [halo_edge [$inst getBBox] $pin_x $pin_y] x y
+                $register setLocation $x $y
+                $register setPlacementStatus PLACED
+                incr receivers
+            }
+        }
+    }
+}
+puts "place: $receivers SRAM output registers moved to the halo edge"
+
 # Repair slew, capacitance, fanout and setup on placement parasitics
 puts "place: repairing the design"
 estimate_parasitics -placement

@@ -46,6 +46,8 @@ set tie_reach 30.0
 set macro_pin_slew 0.55
 # Pins of one net on one SRAM that lie further apart than this get a driver each at the halo edge
 set pin_driver_span 40.0
+# Registers that take an SRAM output straight stay where placement put them
+set move_sram_receivers 0
 # Setup margin of the placement repair. The trace unit's decay stage lost 1.06 ns from placement to routing in
 # run part_final_5, mostly to the clock tree's skew and the extracted wires, so placement must leave it that much.
 # A margin of 1.1 ns left the stage 1.057 ns after legalization, and 1.3 ns left it 1.34 ns.

@@ -61,6 +61,8 @@ set tie_reach 30.0
 set macro_pin_slew 0.55
 # Pins of one net on one SRAM that lie further apart than this get a driver each at the halo edge
 set pin_driver_span 40.0
+# Registers that take an SRAM output straight go to the halo edge in front of its pin
+set move_sram_receivers 1
 # Setup margin of the placement repair
 set place_setup_margin 0.0
 
@@ -86,7 +88,8 @@ set sram_clock_lead 0.15
 set sram_clock_stages 12
 set balance_stages 10
 set balance_tolerance 0.05
-set block_clock_latency 1.525
+# Partition clock latency: the mean register clock arrival from its clock pin in run part_final_6
+set block_clock_latency 1.607
 set hold_margin 0.03
 set leaf_balance_rounds 6
 set leaf_balance_window 0.3
