@@ -4,19 +4,19 @@ psr_part,bench_fwd_accept_per_kcycle,1000
 psr_part,bench_fwd_latency_cycles,8
 psr_part,bench_rev_latency_cycles,12
 psr_part,bench_trace_update_per_kcycle,2000
-psr_part,cell_area_um2,214776
+psr_part,cell_area_um2,218136
 psr_part,core_area_um2,925351
 psr_part,die_area_um2,947427
-psr_part,excepted_endpoints,1130
+psr_part,excepted_endpoints,1138
 psr_part,exceptions,5
-psr_part,hold_slack_ns,0.068266
+psr_part,hold_slack_ns,0.075798
 psr_part,max_delays_ns,24.25
 psr_part,period_ns,8.5
-psr_part,power_mw,6.14733
-psr_part,setup_slack_ns,0.137823
-psr_part,synth_cells,7664
-psr_part,timed_endpoints,8845
-psr_part,wire_length_um,1.03781e+06
+psr_part,power_mw,5.91657
+psr_part,setup_slack_ns,0.136286
+psr_part,synth_cells,8183
+psr_part,timed_endpoints,8832
+psr_part,wire_length_um,1.05304e+06
 psr_top,bench_cycles,14276
 psr_top,bench_fwd_accept_per_kcycle,1000
 psr_top,bench_fwd_latency_cycles,8
