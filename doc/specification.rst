@@ -552,11 +552,10 @@ on Metal5 at the kit's width, and this is an open item.
 The fabric clock's tree is delayed after the port to meet the router
 clock's registers, because in shift mode both clock ports carry the scan
 clock and the bridge's crossing words and the port registers of both clocks
-are then timed against one another. The trace unit's decay stage is clocked
-nine buffers late and its read registers two buffers late, because the decay
-stage needs that time at the aged slow corner. That late clock is most of the
-skew across both levels (1.58 ns in runs ``part_final_5`` and
-``top_final_4``), which is over its limit and open.
+are then timed against one another. No branch of the router clock is clocked
+late for timing. Each SRAM's clock is delayed to 0.15 ns ahead of the earliest
+register that takes its read data, and early leaves are delayed until every
+leaf lies within 0.3 ns of the late end of the register arrivals.
 
 The insertion delay to any sink is at most 5.1 ns, to balance with the clusters
 on the same root, and the skew across both levels at most 0.7 ns. The estimate
@@ -619,10 +618,14 @@ unchanged. At 54% the partition die is 923.0 x 1,026.4 um, and the top die
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit ffb9c12, the last RTL change (the
-decay factors moved into the trace unit). After the freeze, an RTL change
-needs a reason from a report, a review finding or a failing test, and its
-commit gives that reason. The misses that remain at sign-off are physical and
+The RTL of both levels was frozen at commit ffb9c12. One change followed the
+freeze, at commit 37e4159: the decay stage in carry-save form, the age formed
+beside the banks and the registered factor write (Trace pipeline). Its reason
+was the report of run ``part_final_5``, in which the decay stage met setup only
+with its registers clocked about 1.0 ns late, which put the skew across both
+levels over its limit. The RTL is frozen again at that commit. After the
+freeze, an RTL change needs a reason from a report, a review finding or a
+failing test, and its commit gives that reason. The misses that remain at sign-off are physical and
 are listed with their causes in ``signoff/pending``.
 
 Model checking

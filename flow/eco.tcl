@@ -110,12 +110,18 @@ for {set round 1} {$round <= $eco_rounds && [total $best_counts]} {incr round} {
         puts "eco: $gate clocked $count buffers late"
         incr gate_index
     }
+    # Stop at a round whose repair fails, and keep the best round saved before it. The top's repair stopped in a
+    # third round with RSZ-0074 on a net that no earlier round had touched.
     unset_case_analysis [get_ports test_mode]
-    repair_design -slew_margin 20 -cap_margin 20
-    set_case_analysis 0 [get_ports test_mode]
-
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
-    repair_timing -hold -hold_margin $eco_hold_margin
+    if {[catch {
+        repair_design -slew_margin 20 -cap_margin 20
+        set_case_analysis 0 [get_ports test_mode]
+        repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
+        repair_timing -hold -hold_margin $eco_hold_margin
+    } message]} {
+        puts "eco: round $round stopped in its repair: $message"
+        break
+    }
 
     # Buffer the SRAM pins found over their thresholds beside the macro. An input gets a buffer of its own at the
     # pin, and an output a buffer at the pin that takes all its loads.

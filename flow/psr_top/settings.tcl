@@ -72,9 +72,16 @@ set trunk_layer TopMetal1
 set trunk_cell sg13g2_buf_16
 # Six taps and the two legs make eight loads on the centre buffer, IHP's fanout limit
 set trunk_taps 6
-set trunk_offset 0.0
+# Run the trunk 10.56 um east of the clock port, so that each west half-leg's buffer fits between the partition
+# and the trunk
+set trunk_offset 10.56
 set trunk_split 1
 set trunk_min_segment 5.0
+# Longest Metal5 stub of the drawn trunk nets that counts as pin access: into a partition's clock pin beneath its
+# TopMetal1 obstruction, and from a west leg buffer's input to the branch
+set trunk_access_max 15.0
+# Gap between a drawn clock wire's edge and the ends of the TopMetal1 supply straps that it cuts
+set strap_leg_clearance 5.0
 set clock_layers Metal5-TopMetal1
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set leaf_cluster_size 8
