@@ -165,3 +165,63 @@ and the state of that item.
      - For a trace access the trace unit stops issuing, drains its pipeline,
        makes the access and resumes without forwarding older results.
      - ``ahb_load``, the trace model
+
+Closure plan review
+-------------------
+
+The plan's closure changes for the decay stage, the top clock legs, the skew
+and the electrical misses were read against the requirements before they were
+built. Three serious and two minor faults were shown and fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With the clock gates' clock pins counted in the skew, the skew is at
+       least one gate's delay, because a gate's clock pin always leads its own
+       registers. With the 0.58 ns spread measured at the gates, the skew reads
+       1.0 to 1.2 ns whatever the tree does.
+     - high
+     - Skew is measured over registers and SRAM clock pins. Clock gates count
+       for insertion and transition only.
+     - ``make clock-tree`` on the final data of both levels, and
+       ``make clock-tree-skew-bad``, which must fail
+   * - C2
+     - Read as a new register in front of the SRAM inputs, the rule that puts
+       SRAM drivers at the pins moves the port B write one cycle later, outside
+       the three-cycle forwarding window, and a read that meets the write at one
+       edge takes stale data.
+     - high
+     - No register is added. The existing drivers stand at the outer edge of
+       the halo in front of their pins, and the trace pipeline that writes port
+       B is placed between the banks.
+     - ``same_trace`` (spacings 1 to 8) and the trace model on the changed RTL
+   * - C3
+     - Judged at placement with ideal clocks, the new decay stage hides its
+       launch-to-capture skew and the clock-path derates, so a stage with
+       0.1 ns at placement can end about 0.6 ns short when routed.
+     - high
+     - The stage is judged after the clock tree with propagated clocks, and at
+       placement it must keep the 1.06 ns that run ``part_final_5`` lost on it
+       from placement to routing.
+     - placed, post-tree and routed slack of the decay stage in the run record
+   * - C4
+     - Drivers placed at the outbound map's pin edge stand inside its halo,
+       which is a keep-out.
+     - low
+     - Drivers stand at the outer edge of each macro's halo.
+     - the floorplan and keep-out check in CI
+   * - C5
+     - The 512x32 read takes 6.69 x 1.09 = 7.29 ns with the full late derate,
+       not about 7.0 ns, so the read leaves about 0.86 ns, not 1.2 ns.
+     - low
+     - The margin is restated, and an SRAM's clock must not arrive after the
+       clock of the registers that take its read data.
+     - sign-off setup of the SRAM read paths at ``slow_1p08V_125C_eol`` and
+       the SRAM read capture rule of ``make clock-tree``

@@ -1,103 +1,817 @@
 Pelister-SR integration notes
 =============================
 
-These notes are for the chip team that places ``psr_top`` in the neuromorphic
-sensor processor. The router's behaviour is given in the specification and its
-ports and registers in the interface document.
+``psr_top`` is a hard block of 2,440.32 x 2,113.02 um (run ``top_final_4``)
+that you place as one block in the neuromorphic sensor processor. It holds the
+crossbar, the timestep sequencer, the chip-link port with its two map SRAMs, the
+AHB-Lite bridge and four copies of the hardened partition ``psr_part``, which is
+923.04 x 1,026.42 um with four SRAMs (run ``part_final_5``). The router's
+behaviour is given in the Pelister-SR specification, and its ports, word
+formats and registers in the Pelister-SR interface.
+
+Every figure in these notes names the run that made it. The partition figures
+come from run ``part_final_5`` and the top figures from run ``top_final_4``.
+Neither run is signed off. Both sign-off runs end in SIGNOFF OPEN, and the
+open items are listed with their causes in ``signoff/pending``.
 
 Views
 -----
 
-``make handoff`` builds every hand-off view into ``build/handoff`` from a clean
-checkout.
+``make handoff`` writes the views of both levels into ``build/handoff/psr_top/``
+and ``build/handoff/psr_part/``. It copies and converts the final databases in
+``build/psr_part`` and ``build/psr_top`` and the sign-off results in
+``build/signoff/psr_part`` and ``build/signoff/psr_top``, and it needs
+``build/grade`` (see Grade set-up). It runs neither the flow nor sign-off. It
+stops if a sign-off report does not record the checksums of the database,
+stream and synthesized netlist that it copies, so these are the files that
+sign-off read. In the table, LEVEL stands for ``psr_top`` or ``psr_part``.
 
 .. list-table::
    :header-rows: 1
+   :widths: 18 32 50
 
    * - View
-     - Files
-   * - GDS
-     - ``psr_top.gds``, ``psr_part.gds``
+     - File in ``build/handoff/LEVEL/``
+     - Made from
+   * - Layout
+     - ``LEVEL.gds``
+     - The final stream. The top's stream holds ``psr_part`` as the
+       partition's own stream has it.
    * - Abstract
-     - ``psr_top.lef``, ``psr_part.lef``
+     - ``LEVEL.lef``
+     - For ``psr_part``, the flow's abstract that the top's sign-off read. For
+       ``psr_top``, written from the final database.
    * - Timing models
-     - ``psr_part_<corner>.lib`` for the five corners
-   * - Netlists
-     - ``psr_top.v``, ``psr_part.v`` (final, with scan)
+     - ``lib/LEVEL_CORNER.lib``
+     - For ``psr_part``, the flow's models that the top's sign-off read. For
+       ``psr_top``, written from the final database with the sign-off
+       parasitics, in mode ``func``.
+   * - Netlist
+     - ``LEVEL.v``
+     - The final database, without supply pins
+   * - Netlist with supplies
+     - ``LEVEL.pg.v``
+     - The final database, with ``VDD`` and ``VSS``
+   * - Synthesized netlist
+     - ``LEVEL.synth.v``
+     - The synthesis output
    * - Parasitics
-     - ``psr_top_<corner>.spef``, ``psr_part_<corner>.spef``
+     - ``spef/LEVEL_CORNER.spef``
+     - The sign-off extraction at each corner
    * - Constraints
-     - ``psr_top.sdc``, ``psr_part.sdc`` (both modes, chosen by ``SIGNOFF_MODE``)
-   * - Grade rules
-     - ``scripts/grade_setup.tcl`` and what it builds in ``build/grade``
+     - ``sdc/LEVEL_MODE_CORNER.sdc``
+     - The effective SDC that sign-off timed, one per mode and corner
    * - Trunk report
-     - ``trunk_report_psr_top.txt``, ``trunk_report_psr_part.txt``
+     - ``LEVEL.trunk.rpt``
+     - The layer and width of the clock trunk segments
+   * - Logs
+     - ``logs/``
+     - Logs of the hand-off's sessions
 
-The grade set-up script reads the installed kit and writes the aging derate,
-the transition limits and the clock trunk rule into ``build/grade``. The
-constraints source these files, so you must run it (``make grade``) before you
-read the constraints in your own tools.
+``build/handoff/MANIFEST.txt`` gives the commit and whether the working tree was
+clean, the sign-off run and verdict of each level, the trunk report verdicts,
+what the hand-off does not check, and the SHA-256 and size of each file.
 
-Clocks and resets
------------------
+The corners are ``slow_1p08V_125C``, ``slow_1p08V_125C_eol``, ``typ_1p20V_25C``,
+``fast_1p32V_m40C`` and ``fast_1p32V_m40C_eol``, and the modes are ``func`` and
+``shift``. Each effective SDC holds its corner's derates, transition limits,
+drivers and loads and the register that its port budgets count from, so it
+needs no other file. Use these files in your tools. The source constraints
+``flow/psr_top.sdc`` need the grade files and the sign-off command's port
+budget procedures.
 
-``clk_router`` and ``clk_fabric`` enter on the south edge and must be
-asynchronous to each other. The router clock shares its root with the clusters,
-and the router's insertion delay from the ``clk_router`` port to any sink is
-at most 5.1 ns, so you can balance the clusters to it. In mode ``shift`` both
-clock ports carry the 25 MHz scan clock.
+To time the router flat, link ``psr_top.v`` with ``psr_part.v`` and read
+``psr_top_CORNER.spef`` for the top and ``psr_part_CORNER.spef`` into each of
+``u_part0`` to ``u_part3``, as the flat-timing check does (see Timing across
+the levels). The ``psr_top`` models hold mode ``func`` only. Neither LEF carries
+antenna data, so your antenna check cannot see the gates behind the router's
+pins. The top's sign-off left the partition's inputs unchecked for the same
+reason.
 
-Both resets are asserted asynchronously and must stay low for at least
-53.3 ns. Release them in any order. ``ts_ready`` rises about 265 router cycles
-after the router reset is released, once every partition has cleared its
-trace banks.
+Sign-off corners and modes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``bist_mode`` may change only while ``rst_router_n`` is low. ``test_mode`` is a
-static strap, low in functional operation.
+.. list-table::
+   :header-rows: 1
+   :widths: 44 30 26
+
+   * - Check
+     - Corners
+     - Modes
+   * - Setup, hold, recovery, removal, pulse width
+     - All five
+     - ``func``, ``shift``
+   * - Port register skew
+     - All five
+     - ``func``, ``shift``
+   * - Clock pin slew
+     - ``typ_1p20V_25C``
+     - ``func``, ``shift``
+   * - Slew, capacitance, fanout
+     - All five
+     - ``func``, ``shift``
+   * - Power and static IR drop
+     - ``typ_1p20V_25C``, bench test ``workload``
+     - ``func``
+   * - Clock-domain crossings (structural)
+     - None
+     - ``func``
+   * - Flat timing across the levels (``make flat-timing``)
+     - All five
+     - ``func``, ``shift``
+   * - Clock tree across the levels (``make clock-tree``)
+     - ``slow_1p08V_125C_eol``
+     - ``func``
+
+The slow corners take maximum RC and the fast corners minimum RC. The kit has
+no aged libraries, so the ``_eol`` corners read the kit's cell Liberty with the
+aging derate of the grade set-up. At the three fresh corners sign-off reads the
+cell Liberty of the ORFS platform, an older revision than the kit's. The SRAMs
+are timed with the kit's ``fast_1p32V_m55C`` libraries at the fast corners.
+
+Grade set-up
+------------
+
+The long-life grade is a set of files that the flow and the source
+constraints read. You build it with ``make grade`` into ``build/grade``, or
+into a folder of your choice with ``tclsh scripts/grade_setup.tcl DIR``. The
+script needs ``PDK_ROOT`` and ``FLOW_HOME`` and prints each file as it writes
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - File
+     - Contents
+     - Source
+   * - ``derate.tcl``
+     - OCV of 0.95 early and 1.05 late on cell and net delays, with a late
+       cell derate of 1.09 at the ``_eol`` corners. It takes the corner from
+       ``psr_corner`` or ``SIGNOFF_CORNER`` and stops on a corner it does not
+       know.
+     - The specification's 5% OCV and 4% aging derate
+   * - ``transition.tcl``
+     - Maximum transition 1.0 ns on the design and 0.5 ns on clock paths
+     - The specification's limits. The script stops if they exceed the
+       ``default_max_transition`` of the kit's cell Liberty.
+   * - ``clock_trunk_ndr.tcl``
+     - Rule ``clock_trunk`` at twice the minimum width and spacing, Metal5
+       0.40 um wide at 0.42 um spacing and TopMetal1 3.28 um at 3.28 um
+     - The minimum width and spacing in the ORFS platform's technology LEF
+       (``$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef``)
+   * - ``lib/``
+     - Copies of the kit's cell Liberty at ``slow_1p08V_125C``,
+       ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` and of the three SRAM
+       macros' Liberty at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+       ``fast_1p32V_m55C``, with every ``max_transition`` above 1.0 ns lowered
+       to 1.0 ns
+     - ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib`` and
+       ``sg13g2_sram/lib``
+
+The flow and the ``psr_top`` models read the ``lib/`` copies. Sign-off reads
+Liberty files as its corners name them (see Sign-off corners and modes), with
+the derates and limits coming in through the constraints. The grade only
+tightens, so the kit's DRC and LVS decks apply unchanged.
+
+``make check-grade`` rebuilds ``build/grade`` and runs ``tclsh
+scripts/check_grade.tcl build/grade``. The check runs each grade file in a safe
+Tcl interpreter that records the timing commands instead of applying them, and
+it holds each value at least as tight as the kit's:
+
+- late derates are at least 1 and early derates at most 1, at each
+  corner that ``derate.tcl`` names
+- each transition limit is at most the tightest ``default_max_transition`` of
+  the kit files behind the ``lib/`` copies
+- each ``lib/`` copy has the lines of its kit file, and only transition limits
+  differ, and only downward
+- each trunk width is at least the layer's minimum, and each spacing at least
+  the layer's minimum and the spacing that the layer's table requires at that
+  width, in the stricter of the platform's and the kit's technology LEF
+
+It prints one line per value and ends in ``grade: PASS``, or in ``grade: FAIL``
+with the number of failed values. A missing file, a grade file that does not
+run or sets nothing, and a copy with no original in the kit fail too. ``make
+check-grade-bad`` loosens a grade and passes only if the check fails on all ten
+loosened values.
 
 Pins
 ----
 
-The cluster links of partitions 0 and 2 leave the west edge and those of
-partitions 1 and 3 the east edge, each group in front of its partition. The
-chip link leaves the north edge. AHB-Lite, timestep, BIST, scan, clock and reset
-pins leave the south edge. Signal pins are on the top's routing layers, up to
-TopMetal1. TopMetal2 carries power only, and the supply is taken from the
-TopMetal2 straps.
-
-External timing
----------------
-
-Input and output delays are counted from the mean clock arrival at the port
-registers. Each port leaves from or arrives at a register.
+The pin positions come from the hand-off LEF of run ``top_final_4``.
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 58 14 16
+
+   * - Edge
+     - Ports
+     - Layer
+     - Pins
+   * - West
+     - ``clu0_*``, ``clu2_*``
+     - Metal3
+     - 204
+   * - East
+     - ``clu1_*``, ``clu3_*``
+     - Metal3
+     - 204
+   * - North
+     - ``chiplink_*``
+     - Metal2
+     - 68
+   * - South
+     - ``ahb_*``, ``ts_*``, ``bist_*``, ``scan_*``, ``test_mode``,
+       ``clk_router``, ``clk_fabric``, ``rst_router_n``, ``rst_fabric_n``
+     - Metal2
+     - 289
+
+Partitions 0 and 1 are the north pair and 0 and 2 the west column, and each
+group of cluster pins stands in front of its partition. ``clk_router`` is at
+x = 953.28 um on the south edge, at the south end of the spine, and
+``clk_fabric`` at x = 1,264.80 um. The supply pins are the TopMetal2 straps
+(see Supply). The LEF obstructs all layers from Metal1 to TopMetal2 over the
+whole block, so no chip routing can cross the router.
+
+Inside the top, each partition has its cluster pins on its outer edge and its
+other signal pins on its inner edge, all on Metal3, with its clock pin on Metal5
+at the inner edge and its supply pins on TopMetal1.
+
+Port budgets
+------------
+
+Input and output delays are counted from the clock at the level's mean
+register arrival. Each effective SDC names the register nearest that mean at
+its corner as the reference (``-reference_pin``), and the top's mean leaves the
+partitions out. In run ``top_final_4`` the mean arrival at
+``slow_1p08V_125C_eol`` is 2.252 ns after the ``clk_router`` port and 2.258 ns
+after the ``clk_fabric`` port (see Clocks). The external delay is the part of
+the period that lies outside the router. An input arrives that long after the
+reference clock edge, and the outside needs that long before the next edge to
+capture an output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 20 34
 
    * - Ports
      - Clock
-     - External delay
+     - External delay, maximum
    * - ``cluC_*``
      - ``clk_router``
      - 3.4 ns
-   * - ``chiplink_*``, ``ts_*``, ``bist_*``
+   * - ``chiplink_*``
+     - ``clk_router``
+     - 4.25 ns
+   * - ``ts_*``, ``bist_*``, ``scan_out[18:0]``
      - ``clk_router``
      - 4.25 ns
    * - ``ahb_*``
      - ``clk_fabric``
      - 6.0 ns
+   * - ``scan_out[19]``
+     - ``clk_fabric``
+     - 4.25 ns
+   * - ``rst_router_n``, ``rst_fabric_n``
+     - None
+     - Path from the port at most 4.25 ns
+   * - Every port in mode ``shift``
+     - ``clk_scan``
+     - 10.0 ns, resets at most 20 ns
 
-Each input is driven by an ``sg13g2_buf_4`` and each output loaded with 20 fF.
+The minimum delays are 0 ns. All inputs, the clock ports included, are driven
+by an ``sg13g2_buf_4``, and all outputs are loaded with 20 fF. In mode ``func``,
+``test_mode``, ``scan_en`` and ``scan_in`` are held at 0, and in mode ``shift``,
+``scan_en`` and ``test_mode`` are held at 1.
 
-Software
---------
+Inside the top, the partition is signed off with 4.0 ns on its cluster links,
+which is the top's 3.4 ns plus 0.6 ns for the top's port buffers and at most
+30 um of channel, and 4.25 ns on its other ports, since those face registers
+in the spine. In mode ``shift`` the partition ports have 10 ns.
+
+The port registers' skew is 0.401 ns at the top (run ``top_final_4``) and
+0.497 ns in the partition (run ``part_final_5``), against 0.5 ns.
+
+Clocks
+------
+
+``clk_router`` (8.5 ns) is the root of the router clock. A double-width
+TopMetal1 trunk runs from the port to the die centre and splits into branches
+north and south, and each branch ends in a leg across the spine to the
+partitions' clock pins. In each partition a double-width Metal5 trunk feeds the
+leaf tree. In run ``top_final_4`` the legs run on Metal5 at the kit's width
+instead of double-width TopMetal1, and 109.6 um of the root trunk's 1,203.2 um
+and 32.1 um of the branch's 1,834.1 um are off TopMetal1. Both are open
+(trunk report). ``clk_fabric`` (13.333 ns) is asynchronous to ``clk_router``
+and clocks the AHB-Lite slave and the fabric half of the bridge.
+
+The router clock shares its root with the clusters. Its insertion delay to any
+sink is at most 5.1 ns, so you can balance the clusters to it. The clock-tree
+check (``make clock-tree``) measures all sinks of ``clk_router`` across both
+levels at ``slow_1p08V_125C_eol`` in mode ``func``, on the sign-off netlists and
+parasitics of runs ``part_final_5`` and ``top_final_4``. The arrivals are in ns
+from the ``clk_router`` port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Registers
+     - Clock gates
+     - SRAM clock pins
+   * - Top
+     - 4,928 at 2.258 to 2.856
+     - 146 at 1.650 to 1.954
+     - 4 at 1.513 to 1.566
+   * - ``u_part0``
+     - 1,508 at 1.965 to 3.486
+     - 55 at 1.135 to 1.954
+     - 12 at 1.211 to 1.774
+   * - ``u_part1``
+     - 1,508 at 1.990 to 3.512
+     - 55 at 1.160 to 1.979
+     - 12 at 1.237 to 1.800
+   * - ``u_part2``
+     - 1,508 at 1.932 to 3.453
+     - 55 at 1.102 to 1.921
+     - 12 at 1.178 to 1.741
+   * - ``u_part3``
+     - 1,508 at 1.941 to 3.462
+     - 55 at 1.111 to 1.930
+     - 12 at 1.187 to 1.750
+
+The largest insertion delay is 3.512 ns, at
+``u_part1/u_trace.stage3_pair[2]``, against 5.1 ns. The worst transition on the
+tree is 0.307 ns, against 0.5 ns. Each SRAM clock pin whose read data is
+captured arrives at least 0.329 ns before the earliest register that captures
+it (runs ``part_final_5`` and ``top_final_4``).
+
+The top sees the partition's clock latency as the mean arrival of the
+partition's registers after its clock pin. The top's settings carry it as
+``block_clock_latency`` (1.525 ns), the partition's mean at
+``slow_1p08V_125C_eol`` in run ``part_final_5``, and the top's tree delays the
+top's registers until they meet the legs' arrival plus that latency. The
+mean register arrivals at each corner, from the sign-off of each run, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Top, ``clk_router`` (ns)
+     - Top, ``clk_fabric`` (ns)
+     - Partition, from its pin (ns)
+   * - ``slow_1p08V_125C``
+     - 2.211
+     - 2.215
+     - 1.499
+   * - ``slow_1p08V_125C_eol``
+     - 2.252
+     - 2.258
+     - 1.525
+   * - ``typ_1p20V_25C``
+     - 1.409
+     - 1.390
+     - 0.979
+   * - ``fast_1p32V_m40C``
+     - 0.966
+     - 0.941
+     - 0.682
+   * - ``fast_1p32V_m40C_eol``
+     - 0.982
+     - 0.959
+     - 0.693
+
+.. list-table::
+   :header-rows: 1
+
+   * - Skew
+     - Measured
+     - Limit
+     - Run
+   * - Across both levels, registers and SRAM clock pins
+     - 2.333 ns (1.178 to 3.512 ns)
+     - 0.7 ns
+     - ``clock-tree`` on ``part_final_5`` and ``top_final_4``
+   * - Across both levels, registers alone
+     - 1.580 ns (1.932 to 3.512 ns)
+     - 0.7 ns
+     - ``clock-tree`` on ``part_final_5`` and ``top_final_4``
+   * - Top registers, within the top
+     - 0.566 ns
+     - None
+     - Sign-off of ``top_final_4``
+   * - Partition registers, within the partition
+     - 1.419 ns
+     - None
+     - Sign-off of ``part_final_5``
+
+The skew across the levels is over its limit and open. Most of it is the
+trace unit's decay stage, which is clocked nine buffers late, and its read
+registers, two buffers late, because the decay stage needs that time to meet
+setup at ``slow_1p08V_125C_eol`` (Pelister-SR specification, section Clock and
+power). The SRAM clock pins arrive ahead of the registers that capture their
+read data, and the check holds them there.
+
+In mode ``shift`` both clock ports carry ``clk_scan`` (40 ns). The constraints
+give both ports one clock edge, so bring the scan clock to ``clk_router`` and
+``clk_fabric`` together. How far apart they may arrive is not given. The fabric
+tree is delayed after its port to meet the router clock's registers, because
+in this mode the bridge's crossing words and the port registers of both clocks
+are timed against one another.
+
+Supply
+------
+
+The router has one supply pair, ``VDD`` and ``VSS``, at 1.08 to 1.32 V over the
+corners. The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins are joined to
+``VDD`` and ``VSS`` inside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Level
+     - Layer
+     - Supply pins
+   * - ``psr_top``
+     - TopMetal2
+     - 28 ``VDD`` and 28 ``VSS`` straps that run east to west across the
+       block, 5.0 um wide at 75.6 um pitch for each net, from y = 20.18 um
+       for ``VSS`` and y = 57.98 um for ``VDD`` (hand-off LEF of
+       ``top_final_4``). TopMetal2 carries power only.
+   * - ``psr_part``
+     - TopMetal1
+     - Vertical straps 2.2 um wide at 75.6 um pitch, joined to the top's
+       TopMetal2 straps above them
+   * - SRAMs
+     - Metal4
+     - ``VDD!``, ``VDDARRAY!`` and ``VSS!``, crossed by Metal5 straps 3.0 um
+       wide at 30 um pitch that join TopMetal1
+
+Join your grid to the top's TopMetal2 straps, which reach the west and east
+edges of the block.
+
+The static IR-drop limit is 3% per rail across both levels. Because the drops
+of the two levels add, it is split as 1.5% in the partition and 1.5% at the
+top. Each level's figure takes ideal supplies at the level's supply pins and the
+power of the bench test ``workload`` at ``typ_1p20V_25C``, which is 6.147 mW
+per partition (run ``part_final_5``) and 41.89 mW for the router with its four
+partitions (run ``top_final_4``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``VDD``
+     - ``VSS``
+     - Limit
+     - Run
+   * - ``psr_part``
+     - 0.081% (0.972 mV)
+     - 0.122% (1.47 mV)
+     - 1.5%
+     - Sign-off of ``part_final_5``
+   * - ``psr_top``
+     - 0.162% (1.95 mV)
+     - 0.157% (1.88 mV)
+     - 1.5%
+     - Sign-off of ``top_final_4``
+
+The two levels together drop 0.243% on ``VDD`` and 0.279% on ``VSS``. The drop
+in your grid up to the top's TopMetal2 straps is in neither figure.
+
+Resets
+------
+
+``rst_router_n`` and ``rst_fabric_n`` are active low. Each is asserted
+asynchronously and released through a two-stage synchronizer in the top, and
+the partitions synchronize the router reset again. You can drive each from any
+clock and release them in either order. Each must stay asserted for at least
+53.3 ns, which is four periods of ``clk_fabric``. In ``test_mode`` the
+synchronizers are bypassed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - While asserted
+     - After release
+   * - Router alone
+     - Every router-side register, the partitions and the router half of the
+       bridge are cleared. ``router_ready`` (``ts_ready``) falls at once, and
+       every cluster, chip-link and timestep input is not ready. An AHB access
+       waiting in the fabric half ends with ERROR, and every later router-side
+       access gets ERROR until ``router_ready`` rises.
+     - Each partition writes zero to its trace banks in a 256-cycle init
+       sweep, and ``router_ready`` then rises if ``bist_mode`` is low. The
+       router half serves nothing until it has seen the fabric request low.
+       The tables and maps are undefined.
+   * - Fabric alone
+     - The AHB slave and the fabric half of the bridge are cleared, and
+       ``ahb_hreadyout`` is low. A router-side access in progress is completed
+       by the router half and its response is discarded, so a write may or may
+       not take effect. The router side keeps running.
+     - ``ahb_hreadyout`` stays low until the slave leaves its synchronizer,
+       and new accesses wait until the router half is idle. Tables, maps and
+       traces are kept.
+   * - Both
+     - Both of the above
+     - ``router_ready`` rises after the partitions' init sweeps.
+
+The number of cycles from the release of the router reset to ``router_ready``
+is not given, so wait for ``ts_ready`` or ``STATUS`` bit 0 instead of counting.
+
+Software start-up
+-----------------
 
 After a router reset, software must wait for ``STATUS`` bit 0, load the forward
 and reverse tables of every partition and both chip-link maps, program
-``TRACE_INC`` and the decay factors if their reset values do not suit, and write
-``CTRL`` to enable the chip link. The tables and maps are undefined after a
-router reset. Traces start at zero.
+``TRACE_INC`` and the decay factors if their reset values do not suit, and
+write ``CTRL`` to enable the chip link. The tables and maps are undefined after
+a router reset. Traces start at zero. After a fabric reset alone, software
+repeats any write that was in progress when the reset came.
+
+``test_mode`` is a static strap, low in functional operation.
+
+Clusters
+--------
 
 A cluster must accept its spike output and trace write-back output whatever
 the state of its own input, and must send its words in the order of the
 specification, or its partition cannot close a phase until a router reset.
+
+BIST
+----
+
+BIST runs on ``clk_router`` through the SRAMs' BIST pins, and reaches all
+18 SRAMs from the south edge (Pelister-SR interface, section BIST, gives the
+memory numbers). The memory test controller runs this sequence:
+
+1. Assert ``rst_router_n`` and raise ``bist_mode`` while it is asserted.
+2. Release ``rst_router_n``. ``router_ready`` stays low, the functional
+   memory enables are low, the cluster, crossbar and chip-link inputs are not
+   ready, and the init sweep and scrub wait.
+3. Select a memory with ``bist_mem``, and for a trace bank a port with
+   ``bist_port``. Leave one idle cycle (``bist_men`` low) before and after each
+   change of either.
+4. Drive ``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr``, ``bist_din``
+   and ``bist_bm``. The data of a read presented at the top's ports in cycle n
+   is on ``bist_dout`` in cycle n + 5, for every memory.
+5. Assert ``rst_router_n``, lower ``bist_mode`` and release the reset. The init
+   sweep clears the trace banks, and software then loads the tables and maps
+   as after any router reset.
+
+The ``bist_*`` ports have the 4.25 ns budget on ``clk_router``. The SRAM
+wrappers drive ``A_CLK`` and ``A_BIST_CLK`` from one net, so BIST reads are
+timed like functional ones.
+
+Timing across the levels
+------------------------
+
+The top's sign-off times ``psr_top`` with each partition as its Liberty model,
+the files that the hand-off copies to ``psr_part/lib/``. The flat-timing check
+(``make flat-timing``, which runs ``scripts/flat_timing.sh``) times the same
+data flat. It links the sign-off netlist of the top with that of the partition
+in all four instances, reads the sign-off parasitics of each level into place,
+reads the kit's Liberty and ``flow/psr_top.sdc``, and reports the worst setup
+and hold slack at all five corners in both modes into
+``build/checks/slack/MODE_CORNER.log``, with the worst paths beside it. It
+fails on a negative slack and on a loaded driver without parasitics. On runs
+``part_final_5`` and ``top_final_4`` it found 521 drivers without parasitics,
+none with a load, and passed.
+
+The tables give the worst slack in ns of the top's sign-off (run
+``top_final_4``), the partition's sign-off (run ``part_final_5``) and the
+flat check on both, and the flat figure minus the top's.
+
+.. list-table:: Setup and recovery
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Top sign-off
+     - Partition sign-off
+     - Flat
+     - Flat minus top
+   * - ``func``
+     - ``slow_1p08V_125C``
+     - 0.449
+     - 0.445
+     - 0.345
+     - -0.104
+   * - ``func``
+     - ``slow_1p08V_125C_eol``
+     - 0.089
+     - 0.138
+     - 0.136
+     - +0.047
+   * - ``func``
+     - ``typ_1p20V_25C``
+     - 1.855
+     - 1.802
+     - 1.760
+     - -0.095
+   * - ``func``
+     - ``fast_1p32V_m40C``
+     - 2.634
+     - 2.576
+     - 2.574
+     - -0.060
+   * - ``func``
+     - ``fast_1p32V_m40C_eol``
+     - 2.483
+     - 2.464
+     - 2.493
+     - +0.010
+   * - ``shift``
+     - ``slow_1p08V_125C``
+     - 13.399
+     - 14.324
+     - 9.544
+     - -3.855
+   * - ``shift``
+     - ``slow_1p08V_125C_eol``
+     - 13.137
+     - 14.050
+     - 9.170
+     - -3.967
+   * - ``shift``
+     - ``typ_1p20V_25C``
+     - 15.920
+     - 16.514
+     - 13.619
+     - -2.301
+   * - ``shift``
+     - ``fast_1p32V_m40C``
+     - 17.321
+     - 17.759
+     - 15.928
+     - -1.393
+   * - ``shift``
+     - ``fast_1p32V_m40C_eol``
+     - 17.207
+     - 17.638
+     - 15.790
+     - -1.417
+
+.. list-table:: Hold and removal
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Top sign-off
+     - Partition sign-off
+     - Flat
+     - Flat minus top
+   * - ``func``
+     - ``slow_1p08V_125C``
+     - 0.336
+     - 0.376
+     - 0.306
+     - -0.030
+   * - ``func``
+     - ``slow_1p08V_125C_eol``
+     - 0.269
+     - 0.326
+     - 0.269
+     - 0.000
+   * - ``func``
+     - ``typ_1p20V_25C``
+     - 0.212
+     - 0.225
+     - 0.187
+     - -0.025
+   * - ``func``
+     - ``fast_1p32V_m40C``
+     - 0.129
+     - 0.116
+     - 0.104
+     - -0.025
+   * - ``func``
+     - ``fast_1p32V_m40C_eol``
+     - 0.098
+     - 0.068
+     - 0.068
+     - -0.030
+   * - ``shift``
+     - ``slow_1p08V_125C``
+     - 0.336
+     - 0.376
+     - 0.306
+     - -0.030
+   * - ``shift``
+     - ``slow_1p08V_125C_eol``
+     - 0.269
+     - 0.326
+     - 0.269
+     - 0.000
+   * - ``shift``
+     - ``typ_1p20V_25C``
+     - 0.212
+     - 0.225
+     - 0.187
+     - -0.025
+   * - ``shift``
+     - ``fast_1p32V_m40C``
+     - 0.126
+     - 0.116
+     - 0.104
+     - -0.022
+   * - ``shift``
+     - ``fast_1p32V_m40C_eol``
+     - 0.098
+     - 0.068
+     - 0.068
+     - -0.030
+
+In mode ``func`` the worst setup path in both analyses runs from
+``chiplink_out_ready`` into the chip-link output buffer, and it ends at the
+same register in both at every corner but ``fast_1p32V_m40C``
+(``u_chiplink.out_buffer_data[71]`` at the slow corners, ``[81]`` at the
+others). Its cells and wires are the same in both, so the difference of -0.104
+to +0.047 ns comes from the libraries and the clocks that it is timed with.
+There are two known causes. At the three fresh corners the flat check reads the
+kit's cell Liberty and sign-off the older platform copies, and these are the
+corners where the flat figure is lower, by 0.060 to 0.104 ns. The port budget's
+reference is taken over the top's registers alone in the top's sign-off and
+over the partitions' registers as well in the flat session. The difference has
+not been split between the two.
+
+The worst hold path at the slow and typical corners is also a top path in both
+(the outbound map's BIST inputs). The flat figure is the same at
+``slow_1p08V_125C_eol`` and up to 0.030 ns lower at the fresh corners. At the
+fast corners the flat worst hold path lies inside a partition
+(``u_part2/u_trace.decayed[23]``), which the partition's sign-off covers. At
+``fast_1p32V_m40C_eol`` both give 0.068 ns, and at ``fast_1p32V_m40C``, a fresh
+corner, the flat figure is 0.012 ns below the partition's figure.
+
+In mode ``shift`` the flat check finds a path that the top's sign-off does not
+have. With ``test_mode`` high, ``rst_router_n`` passes the bypassed
+synchronizers to all registers, and the flat worst path runs from the port
+into a partition (``u_part2/u_trace.g_decay[11].u_decay_gate``, 9.170 ns at
+``slow_1p08V_125C_eol`` against its 20 ns bound). The partition's Liberty model
+is written in mode ``func``, where the reset reaches only the partition's
+synchronizer, so the top's sign-off cannot see that path. This is the cause of
+the shift-mode differences of -1.393 to -3.967 ns, and the flat check is the
+only timing of that path across the levels.
+
+Estimated figures
+-----------------
+
+These figures rest on an estimate, a single corner or a model, and you should
+read them as such.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 48 20
+
+   * - Figure
+     - What it rests on
+     - Run
+   * - Clock pin slew, 166 ps in the partition and 77 ps at the top
+     - ``typ_1p20V_25C`` only. The other corners are not checked.
+     - ``part_final_5``, ``top_final_4``
+   * - Power, 6.147 mW per partition and 41.89 mW in all
+     - ``typ_1p20V_25C`` only, with activity from a simulation without cell
+       delays, so glitch power is left out. The top counts each partition
+       with the power from the partition's run.
+     - ``part_final_5``, ``top_final_4``
+   * - Static IR drop of both levels
+     - That power, with ideal supplies at each level's pins
+     - ``part_final_5``, ``top_final_4``
+   * - Top sign-off setup and hold
+     - The partition as its Liberty model, which holds mode ``func`` only.
+       The flat check covers what the model leaves out (see Timing across
+       the levels).
+     - ``top_final_4``
+   * - Parasitics at the slow and fast corners
+     - The kit's nominal extraction rules, with capacitance scaled by 1.12
+       for maximum RC and 0.88 for minimum RC
+     - ``part_final_5``, ``top_final_4``
+   * - ``block_clock_latency``, 1.525 ns
+     - The partition's mean at ``slow_1p08V_125C_eol`` only. The top's tree
+       is balanced to it at that corner.
+     - ``part_final_5``
+   * - Top and partition registers at 2.639 and 2.622 ns at the clock tree
+       stage
+     - Placement parasitics. The sign-off measures the top's mean at
+       2.252 ns.
+     - ``top_final_4``
+   * - SRAM output loads in the partition, up to 68.5 fF against 64 fF
+     - The ECO judged them on placement estimates, which read lower than the
+       extraction.
+     - ``part_final_5``
+   * - Partition cluster budget of 4.0 ns
+     - An allowance of 0.6 ns for the top's wiring, which the top's sign-off
+       and the flat check then verify
+     - ``part_final_5``
+   * - Sign-off figures at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+       ``fast_1p32V_m40C``
+     - The ORFS platform's cell Liberty, an older revision than the kit's
+       Liberty that the ``_eol`` corners and the flat check read
+     - ``part_final_5``, ``top_final_4``
+   * - ``psr_top`` timing models in the hand-off
+     - Mode ``func`` only, read with the grade's Liberty copies, which sign-off
+       does not record
+     - ``top_final_4``

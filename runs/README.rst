@@ -220,8 +220,38 @@ the figure.
      - 0
      - 4,460,026 (86.9%)
      - 2026-12-23
+   * - ``part_place_3`` (:doc:`part_place_3`)
+     - psr_part
+     - placement and scratch routes (decay stage trials)
+     - 0.390 to 1.342 (decay stage)
+     - -
+     - -
+     - 1,239 (region trial)
+     - -
+     - -
+     - 2026-12-23
+   * - ``part_final_6`` (:doc:`part_final_6`)
+     - psr_part
+     - sign-off, FAIL (a pending row with nothing under it), clocks open
+     - 0.136
+     - 0.000
+     - 0.076
+     - 0
+     - 0
+     - 570,088 (61.6%)
+     - 2026-12-23
+   * - ``part_final_7`` (:doc:`part_final_7`)
+     - psr_part
+     - sign-off, OPEN (release 1.0)
+     - 0.073
+     - 0.000
+     - 0.045
+     - 0
+     - 0
+     - 570,432 (61.6%)
+     - 2026-12-23
 
-``part_final_1`` to ``part_final_5``, ``top_final_2`` and ``top_final_4``
+``part_final_1`` to ``part_final_7``, ``top_final_2``, ``top_final_4`` and later top runs
 give sign-off's figures (extracted, maximum RC), hold at the worst corner
 and mode. The flow's own extraction of
 ``part_final_1`` read a WNS of 0.512 ns and a hold of -0.614 ns, because it
