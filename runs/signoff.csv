@@ -4,34 +4,34 @@ psr_part,bench_fwd_accept_per_kcycle,1000
 psr_part,bench_fwd_latency_cycles,8
 psr_part,bench_rev_latency_cycles,12
 psr_part,bench_trace_update_per_kcycle,2000
-psr_part,cell_area_um2,218136
+psr_part,cell_area_um2,218459
 psr_part,core_area_um2,925351
 psr_part,die_area_um2,947427
-psr_part,excepted_endpoints,1138
+psr_part,excepted_endpoints,1132
 psr_part,exceptions,5
-psr_part,hold_slack_ns,0.075798
+psr_part,hold_slack_ns,0.044867
 psr_part,max_delays_ns,24.25
 psr_part,period_ns,8.5
-psr_part,power_mw,5.91657
-psr_part,setup_slack_ns,0.136286
+psr_part,power_mw,5.92876
+psr_part,setup_slack_ns,0.073331
 psr_part,synth_cells,8183
-psr_part,timed_endpoints,8832
-psr_part,wire_length_um,1.05304e+06
+psr_part,timed_endpoints,8829
+psr_part,wire_length_um,1.05256e+06
 psr_top,bench_cycles,14276
 psr_top,bench_fwd_accept_per_kcycle,1000
 psr_top,bench_fwd_latency_cycles,8
 psr_top,bench_rev_latency_cycles,12
 psr_top,bench_trace_update_per_kcycle,2000
-psr_top,cell_area_um2,571342
+psr_top,cell_area_um2,575453
 psr_top,core_area_um2,5.13395e+06
 psr_top,die_area_um2,5.15644e+06
-psr_top,excepted_endpoints,2846
+psr_top,excepted_endpoints,2850
 psr_top,exceptions,9
-psr_top,hold_slack_ns,0.097826
+psr_top,hold_slack_ns,0.080956
 psr_top,max_delays_ns,32.75
 psr_top,period_ns,8.5
-psr_top,power_mw,41.8902
-psr_top,setup_slack_ns,0.089334
+psr_top,power_mw,41.1391
+psr_top,setup_slack_ns,0.077699
 psr_top,synth_cells,14560
-psr_top,timed_endpoints,25786
-psr_top,wire_length_um,2.2756e+06
+psr_top,timed_endpoints,25788
+psr_top,wire_length_um,2.50317e+06

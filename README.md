@@ -10,18 +10,20 @@ placed four times in the top `psr_top`, with 18 SRAMs in all.
 
 <img src="runs/psr_part.png" width="240" alt="Routed psr_part">
 
-**Status: not signed off.** Both levels reach GDS on their designed
-floorplans, and the whole `signoff` run of each level ends in SIGNOFF OPEN:
-everything that fails is listed in `signoff/pending`. Setup and hold are met
-at every corner in both modes on both levels. The partition is open on a
-few SRAM pin slews and loads and on the clock pin slew of seven registers;
-the top is open on the slews of split nets and map pins, one map output
-load, and the partition's open state. Of the project's own checks, flat
-timing across the levels passes in every corner and mode, and the clock skew
-across the levels does not. The RTL is frozen at commit ffb9c12.
-The figures below come from the runs named in the table, `part_final_5` and
-`top_final_4`, made on the RTL of that commit with the flow of commit
-09db10a.
+**Status: not signed off.** Release 1.0 was built by one run of `make -j2
+signoff CORES=6` from a clean clone of commit a489a28 with an empty build
+folder (runs `part_final_7` and `top_final_5`). The partition ends in SIGNOFF
+OPEN: every check passes but the port register skew (0.604 ns against 0.5 ns
+on 6 registers). The top ends in SIGNOFF FAIL on routing, DRC, LVS and port
+register skew, with electrical and levels open: its routed ECO kept a round
+with 68 router markers and 66 slews over the limit. Of the project's own
+checks on that data, scan shift, the reset simulation, grid current, floorplan
+targets and the grade check pass; flat timing, the clock-tree check and the
+trunk report fail. The drawn TopMetal1 clock legs landed after the release
+(commit eb98d6d) and have been through a trial route only. Every miss stands
+in `signoff/pending`. The targets table below still gives the figures of
+`part_final_5` and `top_final_4` where the release runs did not replace them;
+see Pelister-SR release 1.0 in `doc/` for the release figures.
 
 ## Targets
 
