@@ -66,3 +66,26 @@ proc save_stage {name} {
     write_db $path
     puts "flow: wrote $path"
 }
+
+# The open column beside a macro where a net that would cross it between the rows above and below is split, as
+# {x y} in microns, or nothing for a macro too near the core's top or bottom. Left and right are the macro's edges
+# and x is where the net's pins lie on average. With crossing_both_sides, the column stands on the side nearer x
+# where that side has room, so that the nets of a wide macro pair share both channels. At the top, every crossing
+# of the maps went to the west channel beside the trunk in run top_final_5, and global routing overflowed there.
+proc crossing_column {left bottom right top x} {
+    global crossing_gap crossing_both_sides
+    set core [[ord::get_db_block] getCoreArea]
+    lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {ord::dbu_to_microns $value}] \
+        core_left core_bottom core_right core_top
+    if {$bottom - $core_bottom < 20 || $core_top - $top < 20} { return {} }
+    set west [expr {$left - $crossing_gap}]
+    set east [expr {$right + $crossing_gap}]
+    set west_room [expr {$left - $core_left > 2 * $crossing_gap}]
+    set east_room [expr {$core_right - $right > 2 * $crossing_gap}]
+    if {[info exists crossing_both_sides] && $crossing_both_sides && $west_room && $east_room} {
+        set column [expr {$x - $left < $right - $x ? $west : $east}]
+    } else {
+        set column [expr {$core_right - $right > $left - $core_left ? $east : $west}]
+    }
+    return [list $column [expr {($bottom + $top) / 2}]]
+}

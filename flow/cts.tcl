@@ -262,13 +262,18 @@ foreach inst $crowded {
 
 # Split every leaf whose clock pins lie on two sides of a macro, one buffer for each side, so that no leaf wire
 # crosses a macro. A leaf across a trace bank gave its far registers 166 ps of clock slew at the typical corner
-# in run part_final_5 (limit 150 ps). A leaf whose pins all lie across a macro from its driver is left whole: a
-# buffer among them put seven port registers 0.66 ns after the mean in run part_final_6 (limit 0.5 ns), since
-# the route stage splits the crossing net beside the macro as well.
+# in run part_final_5 (limit 150 ps). The pins across the macro from the leaf's driver, above it for a driver
+# below or the reverse, get their buffer in the open column beside the macro where the route stage would put its
+# crossing buffer, so that the leaf net no longer crosses and the route stage adds none. A buffer at their own
+# centre hung behind that crossing buffer: two buffers and a detour put six port registers 0.60 ns after the mean
+# in run part_final_7 (limit 0.5 ns). A leaf whose pins all lie across the macro gets the column buffer too, here
+# rather than in the route stage, so that the leaf balance below counts it.
 set macro_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
 }
+# Only an SRAM has the route stage's crossing column; a hardened block keeps a buffer at each side's centre
+set sram_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] in $macros ? [$inst getBBox] : [continue]}}]
 proc macro_side {box x y} {
     if {$y >= [$box yMax]} { return above }
     if {$y <= [$box yMin]} { return below }
@@ -277,6 +282,7 @@ proc macro_side {box x y} {
     return inside
 }
 set index 0
+set columns 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set sinks {}
@@ -302,21 +308,71 @@ foreach net [$block getNets] {
         foreach iterm $sinks x $xs y $ys {
             dict lappend sides [macro_side $box $x $y] $iterm
         }
-        if {[dict size $sides] < 2} continue
+        set driver_side [macro_side $box $driver_x $driver_y]
+        set far_side [dict get {above below below above left {} right {} inside {}} $driver_side]
+        set column {}
+        if {$far_side ne "" && [dict exists $sides $far_side] && $driver_x >= [$box xMin] && $driver_x <= [$box xMax]
+            && $box in $sram_boxes} {
+            set far_xs [concat $driver_x [lmap iterm [dict get $sides $far_side] {lindex [[$iterm getInst] getLocation] 0}]]
+            set column [crossing_column [dbu [$box xMin]] [dbu [$box yMin]] [dbu [$box xMax]] [dbu [$box yMax]] \
+                [dbu [expr {[tcl::mathop::+ {*}$far_xs] / [llength $far_xs]}]]]
+        }
+        if {![llength $column]} { set far_side "" }
+        if {[dict size $sides] < 2 && $far_side eq ""} continue
         dict for {side iterms} $sides {
-            set side_xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
-            set side_ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
-            set location [list [dbu [expr {[tcl::mathop::+ {*}$side_xs] / [llength $side_xs]}]] \
-                [dbu [expr {[tcl::mathop::+ {*}$side_ys] / [llength $side_ys]}]]]
+            if {$side eq $far_side} {
+                set location $column
+                incr columns
+            } else {
+                set side_xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+                set side_ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+                set location [list [dbu [expr {[tcl::mathop::+ {*}$side_xs] / [llength $side_xs]}]] \
+                    [dbu [expr {[tcl::mathop::+ {*}$side_ys] / [llength $side_ys]}]]]
+            }
             insert_buffer -net [get_nets [$net getName]] -buffer_cell [lindex $clock_buffers end-1] \
                 -load_pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
                 -location $location -buffer_name clock_side_$index -net_name clock_side_net_$index
             incr index
         }
-        puts "cts: split [$net getName] across a macro into [dict size $sides] sides"
+        puts "cts: split [$net getName] across a macro into [dict size $sides] sides[expr {$far_side ne "" ? ", the far side at the crossing column" : ""}]"
         break
     }
 }
+puts "cts: $index side buffers, $columns of them in a crossing column"
+
+# Hang a tree buffer that stands across an SRAM from its driver on the nearest tap instead, where the tap does not
+# stand across that SRAM too. Split by the route stage's crossing buffer, the branch from below the maps to the
+# chip-link strip above them came a buffer and a detour late, and put 30 port registers up to 0.97 ns after the
+# mean in run top_final_5 (limit 0.5 ns). From a tap the branch comes early, which the leaf balance below evens out.
+set rehung 0
+if {[info exists crossing_branches_to_taps] && $crossing_branches_to_taps} {
+    foreach box $sram_boxes {
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [regexp {^clock_(trunk|tap|leg)} [[$driver getInst] getName]]} continue
+            lassign [[$driver getInst] getLocation] x y
+            if {$x < [$box xMin] || $x > [$box xMax] || ($y > [$box yMin] && $y < [$box yMax])} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] || ![regexp {^(clkbuf|delaybuf|clock_)} [[$iterm getInst] getName]]} continue
+                lassign [[$iterm getInst] getLocation] load_x load_y
+                if {$load_x < [$box xMin] || $load_x > [$box xMax]} continue
+                if {!(($y <= [$box yMin] && $load_y >= [$box yMax]) || ($y >= [$box yMax] && $load_y <= [$box yMin]))} continue
+                set tap [nearest_tap $iterm]
+                if {[llength [$tap getITerms]] - 1 >= $leaf_cluster_size} continue
+                set tap_driver [[$tap getFirstOutput] getInst]
+                lassign [$tap_driver getLocation] tap_x tap_y
+                if {$tap_x >= [$box xMin] && $tap_x <= [$box xMax]
+                    && (($tap_y <= [$box yMin] && $load_y >= [$box yMax]) || ($tap_y >= [$box yMax] && $load_y <= [$box yMin]))} continue
+                $iterm disconnect
+                $iterm connect $tap
+                puts "cts: [[$iterm getInst] getName] moved across an SRAM from [[$driver getInst] getName] to [$tap getName]"
+                incr rehung
+            }
+        }
+    }
+}
+puts "cts: $rehung tree buffers across an SRAM moved to a tap"
 
 # Connect the supplies of the new buffers and legalize the tree around the trunk buffers
 global_connect

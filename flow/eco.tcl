@@ -70,12 +70,30 @@ proc report_misses {title counts} {
 proc total {counts} {
     return [tcl::mathop::+ {*}[dict values $counts]]
 }
+# Router markers in a detailed route's report. Each is a short or spacing miss that sign-off's routing and DRC
+# checks fail on, so a round is judged on its markers first and on the other misses after. In run top_final_5 the
+# rounds were judged on the other misses alone, and the ECO kept a round whose detailed route ended with 320
+# markers where the routed database had 11.
+proc router_markers {report} {
+    if {![file exists $report]} {
+        error "eco: no router report $report"
+    }
+    set stream [open $report]
+    set count [regexp -all -line {^violation type:} [read $stream]]
+    close $stream
+    return $count
+}
+# True when counts and markers b beat a: fewer markers, or as many and fewer other misses
+proc better {markers_b counts_b markers_a counts_a} {
+    return [expr {$markers_b < $markers_a || ($markers_b == $markers_a && [total $counts_b] < [total $counts_a])}]
+}
 
 # Repeat repair, reroute and extraction until nothing is over a limit or a round gains nothing. Each round
 # judges slews and loads on the wires extracted after the round before, and its database is kept only if it
 # has fewer misses.
 set counts [misses]
-report_misses "routed" $counts
+set best_markers [router_markers $build/logs/6_route_drc.rpt]
+report_misses "routed, $best_markers router markers" $counts
 set best_round 0
 set best_counts $counts
 for {set round 1} {$round <= $eco_rounds && [total $best_counts]} {incr round} {
@@ -236,13 +254,15 @@ for {set round 1} {$round <= $eco_rounds && [total $best_counts]} {incr round} {
     exec openroad -threads 4 -no_splash -exit flow/extract.tcl >$build/logs/6_eco_${round}_extract.log 2>@1
     time_routed_wires 6_eco_$round
     set counts [misses]
-    report_misses "round $round" $counts
-    if {[total $counts] >= [total $best_counts]} {
+    set markers [router_markers $build/logs/6_eco_${round}_drc.rpt]
+    report_misses "round $round, $markers router markers" $counts
+    if {![better $markers $counts $best_markers $best_counts]} {
         puts "eco: round $round gained nothing"
         break
     }
     set best_round $round
     set best_counts $counts
+    set best_markers $markers
 }
 
 # Keep the round with the fewest misses, or the routed database where no round reduced them
@@ -255,5 +275,5 @@ if {$best_round == 0} {
 foreach source $kept target {6_eco.odb 6_eco_max.spef 6_eco_min.spef logs/6_eco_drc.rpt logs/6_eco_antennas.rpt} {
     file copy -force $build/$source $build/$target
 }
-puts "eco: kept [expr {$best_round ? "round $best_round" : "the routed database"}] with\
+puts "eco: kept [expr {$best_round ? "round $best_round" : "the routed database"}] with $best_markers router markers,\
     [join [lmap {key value} $best_counts {expr {"$key $value"}}] {, }]"

@@ -59,8 +59,6 @@ foreach macro [$block getInsts] {
     if {[[$macro getMaster] getName] ni $macros} continue
     lassign [microns [$macro getBBox]] left bottom right top
     if {$bottom - $core_bottom < 20 || $core_top - $top < 20} continue
-    set column [expr {$core_right - $right > $left - $core_left ? $right + $crossing_gap : $left - $crossing_gap}]
-    set middle [expr {($bottom + $top) / 2}]
     foreach net [$block getNets] {
         if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial] || [llength [$net getITerms]] < 2} continue
         if {[$net getNonDefaultRule] ne "NULL"} continue
@@ -69,18 +67,21 @@ foreach macro [$block getInsts] {
         lassign [microns [$driver getBBox]] x y
         if {$x < $left || $x > $right || ($y > $bottom && $y < $top)} continue
         set far {}
+        set far_xs [list $x]
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             lassign [microns [$iterm getBBox]] load_x load_y
             if {$load_x < $left || $load_x > $right} continue
             if {($y <= $bottom && $load_y >= $top) || ($y >= $top && $load_y <= $bottom)} {
                 lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                lappend far_xs $load_x
             }
         }
         if {![llength $far]} continue
+        set column [crossing_column $left $bottom $right $top [expr {[tcl::mathop::+ {*}$far_xs] / [llength $far_xs]}]]
         set cell [expr {[$net getSigType] eq "CLOCK" ? [lindex $clock_buffers end-1] : "sg13g2_buf_4"}]
         insert_buffer -net [get_nets [$net getName]] -buffer_cell $cell -load_pins $far \
-            -location [list $column $middle] -buffer_name crossing_buffer_$split
+            -location $column -buffer_name crossing_buffer_$split
         incr split
     }
 }

@@ -2,9 +2,10 @@
 
 set late_clock_gates {}
 
-# Stop each detailed route of the ECO after ten passes. The short between a clock leg and the partition's
-# obstruction beside its clock pin otherwise holds every pass to the end.
-set route_iterations 10
+# Stop each detailed route of the ECO after 40 passes. Ten passes were set while a routed clock leg met the
+# partition's obstruction beside its clock pin, which held every pass to the end; the legs are now drawn before
+# routing. After ten passes the ECO's rounds ended with 170 to 389 router markers in run top_final_5.
+set route_iterations 40
 
 # SRAM pins buffered at the pin, judged on the extracted wires: input slew in ns at the aged slow corner, against
 # the SRAMs' own limit of 0.595 ns, and output load in pF, against their limit of 0.064 pF. On placement estimates

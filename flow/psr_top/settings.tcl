@@ -118,3 +118,8 @@ set fabric_delay_cell sg13g2_buf_4
 # layer's RC, which reads the router clock's TopMetal1 trunk slow: in run top_final_2 the router registers read
 # 2.80 ns at the tree and 2.41 ns routed, the fabric registers 2.84 ns and 2.91 ns.
 set fabric_balance_offset 0.45
+
+# Crossings of the maps: each net's crossing buffer goes to the channel on the side nearer its pins, and a clock
+# tree buffer across a map from its driver hangs on the nearest tap (flow/cts.tcl, flow/route.tcl)
+set crossing_both_sides 1
+set crossing_branches_to_taps 1
