@@ -158,13 +158,19 @@ for {set round 1} {$round <= $eco_rounds && [total $best_counts]} {incr round} {
 
     # Strengthen the clock buffer in front of each clock pin found over its threshold, or split the loads of a
     # buffer that is already the strongest
+    # Each driver is treated once a round, for the first of its pins over the threshold: a second pin of the same
+    # leaf split the driver just strengthened, and put a second buffer in front of a port register in run
+    # part_final_8
     set upsized 0
+    set handled {}
     foreach pin $slow_clock_pins {
         set net [get_nets -quiet -of_objects $pin]
         if {$net eq ""} continue
         set driver [get_pins -quiet -of_objects $net -filter direction==output]
         if {$driver eq ""} continue
         set cell [get_cells -of_objects $driver]
+        if {[get_full_name $cell] in $handled} continue
+        lappend handled [get_full_name $cell]
         set master [get_property $cell ref_name]
         set next [lsearch -exact $clock_buffers $master]
         set loads [get_pins -of_objects $net -filter direction==input]

@@ -90,8 +90,9 @@ set root_buffer_distance 100
 set sram_clock_cell sg13g2_buf_8
 set sram_clock_reach 15.0
 # SRAM clocks are delayed to this lead ahead of the earliest register that takes their read data, by at most
-# this many buffers
-set sram_clock_lead 0.15
+# this many buffers. A lead of 0.15 ns at the tree left the inbound map's clock 0.029 ns after its earliest read
+# register once routed (run top_final_5).
+set sram_clock_lead 0.3
 set sram_clock_stages 12
 set balance_stages 10
 set balance_tolerance 0.05
