@@ -10,14 +10,35 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
 set_false_path -setup -from [get_ports scan_en]
 
-# Leave room on the crowded lower layers
+# Leave room on the crowded lower layers, and less in the channels beside the SRAMs where the level asks
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+source flow/channels.tcl
 
 # Protect the pins of hardened blocks, whose abstracts carry no antenna values
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set protected 0
+# A block output with more than half the fanout limit in gates first gets a buffer at its pin, so that the gates
+# and their diodes do not pass the limit together: a partition output drove 11 pins in run top_final_6 (limit 8)
+set pin_buffers 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] in $macros} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isOutputSignal]} continue
+        set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+        if {[llength $loads] <= $block_output_gates} continue
+        set box [$iterm getBBox]
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_4 \
+            -load_pins [lmap load $loads {get_pins [[$load getInst] getName]/[[$load getMTerm] getName]}] \
+            -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+            -buffer_name block_pin_buffer_$pin_buffers -net_name block_pin_net_$pin_buffers
+        incr pin_buffers
+    }
+}
+puts "route: $pin_buffers block outputs buffered at their pins"
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock] || [$master getName] in $macros} continue
@@ -98,6 +119,13 @@ set_case_analysis 0 [get_ports test_mode]
 # the SRAMs again
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
+# Repair slews once more where the level asks, since a hold buffer put in front of a long wire drove 0.83 pF at
+# the top in run top_final_6
+if {[info exists repair_after_hold] && $repair_after_hold} {
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin 20 -cap_margin 20
+    set_case_analysis 0 [get_ports test_mode]
+}
 global_connect
 detailed_placement
 puts [format "route: placement repair WNS %.3f ns, TNS %.3f ns, hold %.3f ns" \

@@ -70,8 +70,9 @@ set place_setup_margin 0.0
 set other_clock_ports {clk_fabric}
 set trunk_layer TopMetal1
 set trunk_cell sg13g2_buf_16
-# Six taps and the two legs make eight loads on the centre buffer, IHP's fanout limit
-set trunk_taps 6
+# Four taps and the four half-leg buffers make eight loads on the centre buffer, IHP's fanout limit. Six taps
+# gave it ten loads once the legs were split into half-legs (run top_final_6).
+set trunk_taps 4
 # Run the trunk 10.56 um east of the clock port, so that each west half-leg's buffer fits between the partition
 # and the trunk
 set trunk_offset 10.56
@@ -107,6 +108,13 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route_iterations 64
 set route_allow_congestion 1
 set crossing_gap 20.0
+# Global routing adjustments in the channels beside the maps (flow/channels.tcl), and the gates on a partition
+# output above which the output gets a buffer at its pin ahead of the antenna diodes (flow/route.tcl)
+set route_channel_width 70.0
+set route_channel_adjustments {Metal2 0.2 Metal4 0.05}
+set block_output_gates 4
+# Repair slews again after the route stage's hold repair
+set repair_after_hold 1
 
 # Routed ECO
 set eco_setup_margin 0.1
