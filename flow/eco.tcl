@@ -14,7 +14,6 @@ set_false_path -setup -from [get_ports scan_en]
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-source flow/channels.tcl
 
 # Time the routed wires, extracted in a session of their own, slow with the maximum and fast with the minimum RC
 proc time_routed_wires {name} {

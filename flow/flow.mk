@@ -57,12 +57,12 @@ place-part: grade synth-part
 # Partition clock tree and routing
 route-part: place-part
 	@$(FLOW_STAGE) psr_part 5_cts flow/cts.tcl build/psr_part/4_place.odb $(PART_INPUTS)
-	@$(FLOW_STAGE) psr_part 6_route flow/route.tcl build/psr_part/5_cts.odb flow/channels.tcl $(PART_INPUTS)
+	@$(FLOW_STAGE) psr_part 6_route flow/route.tcl build/psr_part/5_cts.odb $(PART_INPUTS)
 
 # Partition ECO on the routed wires, then its database, netlist and GDS
 final-part: route-part
 	@$(MAKE) --no-print-directory build/psr_part/6_route_max.spef
-	@$(FLOW_STAGE) psr_part 6_eco flow/eco.tcl build/psr_part/6_route.odb build/psr_part/6_route_max.spef build/psr_part/6_route_min.spef flow/psr_part/eco.tcl flow/channels.tcl $(PART_INPUTS)
+	@$(FLOW_STAGE) psr_part 6_eco flow/eco.tcl build/psr_part/6_route.odb build/psr_part/6_route_max.spef build/psr_part/6_route_min.spef flow/psr_part/eco.tcl $(PART_INPUTS)
 	@$(FLOW_STAGE) psr_part 6_final flow/finish.tcl build/psr_part/6_eco.odb $(PART_INPUTS)
 	@flow/gds.sh psr_part $(PART_SRAM_VIEWS)
 	@flow/image.sh psr_part 6_final $(FLOW_SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(FLOW_SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
@@ -87,12 +87,12 @@ place-top: grade synth-top abstract-part
 # Top clock tree and routing
 route-top: place-top
 	@$(FLOW_STAGE) psr_top 5_cts flow/cts.tcl build/psr_top/4_place.odb flow/psr_top/tree.tcl $(TOP_INPUTS)
-	@$(FLOW_STAGE) psr_top 6_route flow/route.tcl build/psr_top/5_cts.odb flow/channels.tcl $(TOP_INPUTS)
+	@$(FLOW_STAGE) psr_top 6_route flow/route.tcl build/psr_top/5_cts.odb $(TOP_INPUTS)
 
 # Top ECO on the routed wires, then its database, netlist and GDS with the partition's layout merged
 final-top: route-top
 	@$(MAKE) --no-print-directory build/psr_top/6_route_max.spef
-	@$(FLOW_STAGE) psr_top 6_eco flow/eco.tcl build/psr_top/6_route.odb build/psr_top/6_route_max.spef build/psr_top/6_route_min.spef flow/psr_top/eco.tcl flow/channels.tcl $(TOP_INPUTS)
+	@$(FLOW_STAGE) psr_top 6_eco flow/eco.tcl build/psr_top/6_route.odb build/psr_top/6_route_max.spef build/psr_top/6_route_min.spef flow/psr_top/eco.tcl $(TOP_INPUTS)
 	@$(FLOW_STAGE) psr_top 6_final flow/finish.tcl build/psr_top/6_eco.odb $(TOP_INPUTS)
 	@flow/gds.sh psr_top $(TOP_SRAM_VIEWS) $(PART_SRAM_VIEWS) build/psr_part/psr_part.lef build/psr_part/6_final.gds
 	@flow/image.sh psr_top 6_final $(FLOW_SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef build/psr_part/psr_part.lef

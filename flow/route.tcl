@@ -10,11 +10,10 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
 set_false_path -setup -from [get_ports scan_en]
 
-# Leave room on the crowded lower layers, and less in the channels beside the SRAMs where the level asks
+# Leave room on the crowded lower layers
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-source flow/channels.tcl
 
 # Protect the pins of hardened blocks, whose abstracts carry no antenna values
 set diode [[ord::get_db] findMaster sg13g2_antennanp]

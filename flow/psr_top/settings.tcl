@@ -104,14 +104,17 @@ set leaf_balance_rounds 6
 set leaf_balance_window 0.3
 
 # Routing
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal2 at 0.5 and Metal4 at 0.1, from 0.65 and 0.15: the channels beside the maps carry the north partitions'
+# configuration, sequencing and BIST pins and the crossings of the maps, and with too few upright tracks there the
+# global router took nets round the whole partition by the die's edge (run top_final_6: net10225 from x 1205 to
+# 7 um, 1.82 ns of slew at u_part0/cfg_write). A region adjustment in the channels alone, which can only take
+# tracks away, made the global router count 44 times the Metal2 resource (run top_route_7) and was dropped.
+set route_adjustments {Metal2 0.5 Metal3 0.5 Metal4 0.1 Metal5 0.15}
 set route_iterations 64
 set route_allow_congestion 1
 set crossing_gap 20.0
-# Global routing adjustments in the channels beside the maps (flow/channels.tcl), and the gates on a partition
-# output above which the output gets a buffer at its pin ahead of the antenna diodes (flow/route.tcl)
-set route_channel_width 70.0
-set route_channel_adjustments {Metal2 0.2 Metal4 0.05}
+# Gates on a partition output above which the output gets a buffer at its pin ahead of the antenna diodes
+# (flow/route.tcl)
 set block_output_gates 4
 # Repair slews again after the route stage's hold repair
 set repair_after_hold 1
