@@ -250,6 +250,47 @@ the figure.
      - 0
      - 570,432 (61.6%)
      - 2026-12-23
+   * - ``top_final_5`` (release 1.0)
+     - psr_top
+     - sign-off, FAIL (routing, DRC, LVS, clocks)
+     - 0.078
+     - 0.000
+     - 0.081
+     - 1,116
+     - 68 router markers, 11 DRC
+     - 4,464,137 (87.0%)
+     - 2026-12-23
+   * - ``part_final_8`` (:doc:`part_final_8`)
+     - psr_part
+     - sign-off, PASS
+     - 0.095
+     - 0.000
+     - 0.091
+     - 0
+     - 0
+     - 570,536 (61.7%)
+     - 2026-12-23
+   * - ``top_final_6`` (:doc:`top_final_6`)
+     - psr_top
+     - sign-off stopped in DRC; electrical open
+     - 0.069 (flow)
+     - 0.000
+     - 0.091 (flow)
+     - 156
+     - 0 router markers
+     - -
+     - 2026-12-23
+   * - ``top_route_7`` (:doc:`top_final_6`)
+     - psr_top
+     - global route (region adjustment beside the maps), stopped
+     - -1.192 (global route)
+     - -1.358
+     - -0.265
+     - 690
+     - -
+     - -
+     - 2026-12-23
+TOPFINAL8
 
 ``part_final_1`` to ``part_final_7``, ``top_final_2``, ``top_final_4`` and later top runs
 give sign-off's figures (extracted, maximum RC), hold at the worst corner

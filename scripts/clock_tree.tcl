@@ -40,6 +40,7 @@ foreach class $classes {
     set sinks($class) {}
 }
 set other_sinks {}
+set diode_pins {}
 set cell_kind [dict create]
 set worst_slew 0.0
 set worst_slew_pin ""
@@ -57,6 +58,8 @@ foreach pin [get_pins -hierarchical *] {
         set library_cell [lindex [get_lib_cells -quiet */$ref] 0]
         if {[string match RM_* $ref]} {
             set kind sram
+        } elseif {$ref eq "sg13g2_antennanp"} {
+            set kind diode
         } elseif {[string match sg13g2_*lgcp_* $ref]} {
             set kind gate
         } elseif {$library_cell ne "" && ([get_property $library_cell is_buffer] || [get_property $library_cell is_inverter])} {
@@ -73,6 +76,7 @@ foreach pin [get_pins -hierarchical *] {
     }
     switch $kind {
         tree {}
+        diode { lappend diode_pins $name }
         other { lappend other_sinks "$name ($ref)" }
         default {
             lappend sinks($kind) [list [get_property $pin arrival_max_rise] $slew $name $kind [level_of $name]]
@@ -146,6 +150,12 @@ puts [format "clock: transition %.3f ns at %s against %.3f ns: %s" $worst_slew $
     [expr {$worst_slew > $max_slew ? "FAILED" : "met"}]]
 if {$worst_slew > $max_slew} {
     lappend failed transition
+}
+
+# Antenna diodes on the clock nets take no clock: they stand outside the classes and the skew, and their
+# transition counts above with every other clock pin
+if {[llength $diode_pins]} {
+    puts "clock: [llength $diode_pins] antenna diodes on the nets of $clock_name, first [lindex $diode_pins 0], left out of the sink classes"
 }
 
 # Flag loads of the router clock that belong to no class
