@@ -100,10 +100,14 @@ and the state of that item.
      - Double-width TopMetal1 legs with gaps in the spine's TopMetal1 straps,
        fed from TopMetal2, and a via stack onto the partition's Metal5 clock
        pin.
-     - trunk segment report on the routed top: open. In run ``top_final_4`` the
-       branch runs on TopMetal1 at double width, and the legs run straight across
-       the spine on Metal5 at the kit's width (``signoff/pending``, row
-       ``trunk_report``)
+     - trunk segment report on the routed top: closed in run ``top_final_8``.
+       The legs are drawn in the tree stage as west and east half-legs on
+       TopMetal1 at double width (3.28 um), each with its own buffer beside
+       the trunk, the spine's TopMetal1 straps are cut at each leg and
+       bridged on Metal5, and every trunk, branch and leg segment passes the
+       report (6.3 um of pin access on each half-leg). The top's sign-off
+       run of ``top_final_8`` passes, DRC and LVS included. In run
+       ``top_final_4`` the legs ran on Metal5 at the kit's width.
    * - R10
      - Port buffers in the edge channels sit on Metal1 rails that no vertical
        supply layer reaches, so the grid check fails.

@@ -271,8 +271,8 @@ for level in $part $top; do
     fi
     verdict=$(grep '^trunk:' $report | tail -1 || true)
     case "$status:$verdict" in
-        "0:trunk: passed"|[1-9]*:"trunk: FAILED"*) ;;
-        *) tail -5 $report $logs/trunk.log; fail "$level trunk report ended with status $status and no verdict" ;;
+        "0:trunk: "*"passed"|[1-9]*:"trunk: FAILED"*) ;;
+        *) tail -n 5 $report $logs/trunk.log; fail "$level trunk report ended with status $status and no verdict" ;;
     esac
     [ -s $logs/trunk.log ] || rm -f $logs/trunk.log
     echo "handoff: $level trunk report saved, $verdict"

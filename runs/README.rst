@@ -290,9 +290,18 @@ the figure.
      - -
      - -
      - 2026-12-23
-TOPFINAL8
+   * - ``top_final_8`` (:doc:`top_final_8`)
+     - psr_top
+     - sign-off, PASS
+     - 0.039
+     - 0.000
+     - 0.096
+     - 0
+     - 0
+     - 4,483,526 (87.3%)
+     - 2026-12-23
 
-``part_final_1`` to ``part_final_7``, ``top_final_2``, ``top_final_4`` and later top runs
+``part_final_1`` to ``part_final_8``, ``top_final_2``, ``top_final_4`` and later top runs
 give sign-off's figures (extracted, maximum RC), hold at the worst corner
 and mode. The flow's own extraction of
 ``part_final_1`` read a WNS of 0.512 ns and a hold of -0.614 ns, because it

@@ -99,6 +99,15 @@ The three surviving mutants are sign-off's 5, 23 and 29 (a BIST port
 register never reset, a lookup type compare stuck at 1, a configuration
 write stuck at 0 in the marker clear).
 
+Grid current on this run's sign-off data (``grid-current``): every segment
+and via array within the kit's DC limits, the worst a top VSS Metal1
+segment at 39.7% of its limit (0.397 mA/um) at (1517.06, 2105.46) um, on
+the north edge where the IR drop is worst too. The half-legs of a row are
+not balanced against each other beyond their own buffers: the east
+half-legs run 510 and 657 um against 13 um for the west ones, and this run
+did not measure the difference at the partitions' clock pins (a trial route
+of the drawn legs read the east half-legs 19 to 26 ps later).
+
 The trunk report passes on this database: every trunk, branch and leg
 segment on TopMetal1 at double width (3.28 um), with 25.3 um of pin access
 on the branch and 6.3 um on each half-leg.

@@ -10,45 +10,50 @@ placed four times in the top `psr_top`, with 18 SRAMs in all.
 
 <img src="runs/psr_part.png" width="240" alt="Routed psr_part">
 
-**Status: not signed off.** Release 1.0 was built by one run of `make -j2
-signoff CORES=6` from a clean clone of commit a489a28 with an empty build
-folder (runs `part_final_7` and `top_final_5`). The partition ends in SIGNOFF
-OPEN: every check passes but the port register skew (0.604 ns against 0.5 ns
-on 6 registers). The top ends in SIGNOFF FAIL on routing, DRC, LVS and port
-register skew, with electrical and levels open: its routed ECO kept a round
-with 68 router markers and 66 slews over the limit. Of the project's own
-checks on that data, scan shift, the reset simulation, grid current, floorplan
-targets and the grade check pass; flat timing, the clock-tree check and the
-trunk report fail. The drawn TopMetal1 clock legs landed after the release
-(commit eb98d6d) and have been through a trial route only. Every miss stands
-in `signoff/pending`. The targets table below still gives the figures of
-`part_final_5` and `top_final_4` where the release runs did not replace them;
-see Pelister-SR release 1.0 in `doc/` for the release figures.
+**Status: both levels give SIGNOFF PASS; the clock skew across both levels
+is still open, so the design is not handed off as closed.** The partition
+`psr_part` gave SIGNOFF PASS in run `part_final_8` (commit 112d2e0; rebuilt
+from commit 0114f6e with identical databases and views, its GDS differing
+only in the stream's dates), and the top `psr_top`
+gave SIGNOFF PASS in run `top_final_8` (commit d93a9af) on that partition's
+report. The figures below come from those two runs and from the project's
+own checks on their data (commit 3526f7a). Of the own checks, flat timing,
+scan shift, the reset simulation on the RTL and the final netlists, grid
+current, the trunk report, the floorplan targets and the grade check pass;
+the clock-tree check fails on skew alone (1.279 ns against 0.7 ns), which
+stands in `signoff/pending`. Release 1.0 (runs `part_final_7`,
+`top_final_5`, commit a489a28) predates these runs; no clean release run
+and no `signoff run --release` has been made of this commit yet.
+
+<img src="runs/psr_top.png" width="240" alt="Routed psr_top">
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at `slow_1p08V_125C_eol`, partition / top | slack >= 0 at 8.5 ns | +0.138 / +0.089 ns | sign-off of `part_final_5`, `top_final_4` |
-| Hold, every corner and mode, partition / top | slack >= 0 | +0.068 / +0.098 ns | sign-off of `part_final_5`, `top_final_4` |
-| Flat timing across the levels, every corner and mode | slack >= 0 | +0.136 ns setup, +0.068 ns hold at the worst corners, in both modes | `flat-timing` on the sign-off data of both runs |
+| Setup at `slow_1p08V_125C_eol`, partition / top | slack >= 0 at 8.5 ns | +0.095 / +0.039 ns | sign-off of `part_final_8`, `top_final_8` |
+| Hold, every corner and mode, partition / top | slack >= 0 | +0.091 / +0.096 ns | sign-off of `part_final_8`, `top_final_8` |
+| Flat timing across the levels, every corner and mode | slack >= 0 | +0.095 ns setup, +0.096 ns hold at the worst corners, in both modes | `flat-timing` on the sign-off data of both runs |
 | Forward events accepted per 1,000 cycles | >= 1000 | 1000 | bench `workload` |
 | Trace updates per 1,000 cycles | >= 2000 | 2000 | bench `workload` |
 | Forward latency | <= 10 cycles | 8 | bench `latency` |
 | Reverse spike to first write-back | <= 13 cycles | 12 | bench `latency` |
-| Clock insertion, any sink, across both levels | <= 5.1 ns | 3.51 ns | `clock-tree` |
-| Clock skew across both levels | <= 0.7 ns | 1.58 ns, open: the trace unit's decay stage and read registers are clocked up to 1.0 ns late for their timing | `clock-tree` |
-| Port register skew, partition / top | <= 0.5 ns | 0.497 / 0.401 ns | sign-off of `part_final_5`, `top_final_4` |
-| Clock pin slew at typical, partition / top | <= 150 ps | 166 ps on 7 registers / 77 ps | sign-off of `part_final_5`, `top_final_4` |
-| Max transition, data | <= 1.0 ns | partition 1.31 ns on 22 pins, top 1.23 ns on 13 pins; SRAM pins over their own limits on both | sign-off of `part_final_5`, `top_final_4` |
-| Static IR drop, partition / top | <= 1.5% each | 0.122% / 0.162% | sign-off of `part_final_5`, `top_final_4` |
-| Grid current density | within the kit's DC limits | worst segment at 27.4% of its limit (Metal1, 0.274 mA/um) | `grid-current` |
-| Partition utilization at floorplan | 54% | 54.1% | `check-floorplan` on `part_final_5` |
-| Cells, partition / top (synthesis, buffers and ties left out) | planned 16,000 / 12,500, ceiling 32,000 / 25,000 | 7,230 / 13,541 | sign-off of `part_final_5`, `top_final_4` |
-| Top channels | <= 30 um | 20 um | `check-floorplan` on `top_final_4` |
-| Clock trunks, partition / top | double width on Metal5 / TopMetal1 | partition met; top legs on Metal5 at the kit's width | `trunk-report` on both runs |
-| DRC, LVS, antennas | clean | clean on both levels | sign-off of `part_final_5`, `top_final_4` |
-| Scan shift through every chain | pattern out after the chain length | 16 partition chains of 377 and top chains of 1643, 1643, 1642 and 100 pass | `scan-shift` |
+| Clock insertion, any sink, across both levels | <= 5.1 ns | 2.884 ns | `clock-tree` on both runs |
+| Clock transition, any clock pin, across both levels | <= 0.5 ns | 0.334 ns | `clock-tree` on both runs |
+| Clock skew across both levels, registers and SRAM clock pins | <= 0.7 ns | 1.279 ns, open: SRAM clocks lead their read registers by design, and the registers alone span 0.914 ns | `clock-tree` on both runs |
+| SRAM clock ahead of its read registers | lead >= 0 | 0.182 ns at the worst SRAM | `clock-tree` on both runs |
+| Port register skew, partition / top | <= 0.5 ns | 0.428 / 0.4995 ns | sign-off of `part_final_8`, `top_final_8` |
+| Clock pin slew at typical, partition / top | <= 150 ps | 126.3 / 80.3 ps | sign-off of `part_final_8`, `top_final_8` |
+| Max transition, data, and SRAM pin limits | <= 1.0 ns; SRAM pins at their own limits | met on both levels; worst top pin 0.948 ns | sign-off of `part_final_8`, `top_final_8` |
+| Static IR drop, partition / top | <= 1.5% each | 0.091% / 0.411% | sign-off of `part_final_8`, `top_final_8` |
+| Grid current density | within the kit's DC limits | worst segment at 39.7% of its limit (top VSS Metal1, 0.397 mA/um) | `grid-current` |
+| Partition utilization at floorplan | 54% | 54.2% | `check-floorplan` on `part_final_8` |
+| Cells, partition / top (synthesis, buffers and ties left out) | planned 16,000 / 12,500, ceiling 32,000 / 25,000 | 7,674 / 13,541 | sign-off of `part_final_8`, `top_final_8` |
+| Die area, partition / top | goals <= 960,000 / 5,220,000 um2 | 947,427 / 5,156,445 um2 | sign-off `goals` |
+| Top channels | <= 30 um | 20.16 um between the partition rows, read from the placed database; no check measures it | `top_final_5` layout, same floorplan |
+| Clock trunks, partition / top | double width on Metal5 / TopMetal1 | met on both, legs included | `trunk-report` on both runs |
+| DRC, LVS, antennas, router markers | clean | clean on both levels | sign-off of `part_final_8`, `top_final_8` |
+| Scan shift through every chain | pattern out after the chain length | 4 partition chains of 376, 376, 376 and 375; 20 top chains (16 through the partitions, and 1643, 1643, 1642 and 100) pass | `scan-shift` |
 | Four-state reset, RTL and final netlists | no control output unknown | pass / pass | `reset-sim`, `reset-sim-netlist` |
 | Coverage, lines and branches | >= 90% | 100% / 99.5% (partition), 100% / 99.3% (top) | sign-off `coverage` |
 | Mutants caught, partition / top | >= 85%, control >= 70% | 29 of 30 / 27 of 30, control 20 of 20 on both | sign-off `mutants` |
@@ -56,22 +61,27 @@ see Pelister-SR release 1.0 in `doc/` for the release figures.
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the two Murphi
-models; the reference model and its generated cases; the RTL of both levels,
-frozen; the bench runs with their throughput and latency goals, coverage and
+models; the reference model and its generated cases; the RTL of both levels;
+the bench runs with their throughput and latency goals, coverage and
 mutants; the four-state reset simulation on the RTL and the final netlists;
-scan shift through every chain; both levels placed, routed and streamed on
-their floorplans; setup and hold of both levels at every corner and mode;
-DRC, LVS, antennas, grid, IR drop and power of both levels; the top's clock
-pin slew and port skew.
+scan shift through every chain; sign-off of both levels (SIGNOFF PASS), with
+setup and hold at every corner and mode, electrical limits, port register
+skew, clock pin slew, DRC, LVS, antennas, grid, IR drop, power and the
+outline goals; flat timing across the levels; the top's clock legs drawn on
+double-width TopMetal1 with the trunk report passing.
 
-Open, each with its figure and cause in `signoff/pending`: the SRAM pin
-slews and loads of the partition and the top, and the slews of split nets
-at the top, which the routed ECO does not repair once it has rerouted; the
-clock pin slew of seven partition registers behind a split clock buffer; the
-top's clock legs, which run on Metal5 at the kit's width where the plan has
-double-width TopMetal1 over gaps in the spine's straps; the clock skew across both levels, 1.58 ns against 0.7 ns, most of
-it the late clock of the trace unit's decay stage, which that stage needs to
-meet setup at the aged slow corner.
+Open, with its figure and cause in `signoff/pending`: the clock skew across
+both levels, 1.279 ns against 0.7 ns. The skew counts the SRAM clock pins,
+which the tree sets ahead of their read registers (the inbound map at
+1.605 ns), and the registers alone span 0.914 ns: each partition's
+registers span 0.80 ns, and the chip-link registers that hang on a trunk
+tap come 0.50 ns before the top's mean. Thin margins: the top's port
+register skew is 0.5 ps inside its limit and its setup slack is 39 ps.
+
+Not done yet: a release from a clean checkout of the signed-off commit with
+`make signoff`, `signoff run --release` on each level, and a refresh of the
+integration notes' figures (parts of them still come from runs
+`part_final_5` and `top_final_4`).
 
 ## Using the repository
 
