@@ -1,18 +1,21 @@
 Pelister-SR integration notes
 =============================
 
-``psr_top`` is a hard block of 2,440.32 x 2,113.02 um (run ``top_final_4``)
+``psr_top`` is a hard block of 2,440.32 x 2,113.02 um (run ``top_final_8``)
 that you place as one block in the neuromorphic sensor processor. It holds the
 crossbar, the timestep sequencer, the chip-link port with its two map SRAMs, the
 AHB-Lite bridge and four copies of the hardened partition ``psr_part``, which is
-923.04 x 1,026.42 um with four SRAMs (run ``part_final_5``). The router's
+923.04 x 1,026.42 um with four SRAMs (run ``part_final_8``). The router's
 behaviour is given in the Pelister-SR specification, and its ports, word
 formats and registers in the Pelister-SR interface.
 
-Every figure in these notes names the run that made it. The partition figures
-come from run ``part_final_5`` and the top figures from run ``top_final_4``.
-Neither run is signed off. Both sign-off runs end in SIGNOFF OPEN, and the
-open items are listed with their causes in ``signoff/pending``.
+Every figure in these notes names the run that made it. The clocks, timing
+across the levels, supplies and IR drop come from runs ``part_final_8`` and
+``top_final_8``, whose sign-off runs both end in SIGNOFF PASS. Figures that
+still name ``part_final_5`` or ``top_final_4`` (the pin positions, the supply
+straps and some estimated figures) were not measured again on the later runs;
+the floorplan, pins and grid did not change between them. The clock skew
+across both levels is open and stands with its cause in ``signoff/pending``.
 
 Views
 -----
@@ -243,8 +246,8 @@ Port budgets
 Input and output delays are counted from the clock at the level's mean
 register arrival. Each effective SDC names the register nearest that mean at
 its corner as the reference (``-reference_pin``), and the top's mean leaves the
-partitions out. In run ``top_final_4`` the mean arrival at
-``slow_1p08V_125C_eol`` is 2.252 ns after the ``clk_router`` port and 2.258 ns
+partitions out. In run ``top_final_8`` the mean arrival at
+``slow_1p08V_125C_eol`` is 2.326 ns after the ``clk_router`` port and 2.260 ns
 after the ``clk_fabric`` port (see Clocks). The external delay is the part of
 the period that lies outside the router. An input arrives that long after the
 reference clock edge, and the outside needs that long before the next edge to
@@ -289,8 +292,11 @@ which is the top's 3.4 ns plus 0.6 ns for the top's port buffers and at most
 30 um of channel, and 4.25 ns on its other ports, since those face registers
 in the spine. In mode ``shift`` the partition ports have 10 ns.
 
-The port registers' skew is 0.401 ns at the top (run ``top_final_4``) and
-0.497 ns in the partition (run ``part_final_5``), against 0.5 ns.
+The port registers' skew is 0.4995 ns at the top (run ``top_final_8``) and
+0.428 ns in the partition (run ``part_final_8``), against 0.5 ns. The top's
+figure is 0.5 ps inside the limit: its earliest port registers are the
+chip-link registers that the tree hangs on a trunk tap (1.827 ns against a
+mean of 2.326 ns).
 
 Clocks
 ------
@@ -299,17 +305,19 @@ Clocks
 TopMetal1 trunk runs from the port to the die centre and splits into branches
 north and south, and each branch ends in a leg across the spine to the
 partitions' clock pins. In each partition a double-width Metal5 trunk feeds the
-leaf tree. In run ``top_final_4`` the legs run on Metal5 at the kit's width
-instead of double-width TopMetal1, and 109.6 um of the root trunk's 1,203.2 um
-and 32.1 um of the branch's 1,834.1 um are off TopMetal1. Both are open
-(trunk report). ``clk_fabric`` (13.333 ns) is asynchronous to ``clk_router``
+leaf tree. Each leg is a west and an east half-leg drawn on double-width
+TopMetal1, each from its own buffer beside the trunk, with a via stack onto
+the partition's Metal5 clock pin. In run ``top_final_8`` the trunk report
+passes: the root trunk is 1,046.4 um and the branch 1,599.7 um on TopMetal1
+at double width (3.28 um), the east half-legs 513.5 and 656.9 um and the west
+ones 13.0 um each, with 6.3 um of pin access on each half-leg. ``clk_fabric`` (13.333 ns) is asynchronous to ``clk_router``
 and clocks the AHB-Lite slave and the fabric half of the bridge.
 
 The router clock shares its root with the clusters. Its insertion delay to any
 sink is at most 5.1 ns, so you can balance the clusters to it. The clock-tree
 check (``make clock-tree``) measures all sinks of ``clk_router`` across both
 levels at ``slow_1p08V_125C_eol`` in mode ``func``, on the sign-off netlists and
-parasitics of runs ``part_final_5`` and ``top_final_4``. The arrivals are in ns
+parasitics of runs ``part_final_8`` and ``top_final_8``. The arrivals are in ns
 from the ``clk_router`` port.
 
 .. list-table::
@@ -320,36 +328,38 @@ from the ``clk_router`` port.
      - Clock gates
      - SRAM clock pins
    * - Top
-     - 4,928 at 2.258 to 2.856
-     - 146 at 1.650 to 1.954
-     - 4 at 1.513 to 1.566
+     - 4,928 at 1.970 to 2.742
+     - 146 at 1.535 to 1.986
+     - 4 at 1.605 to 2.209
    * - ``u_part0``
-     - 1,508 at 1.965 to 3.486
-     - 55 at 1.135 to 1.954
-     - 12 at 1.211 to 1.774
+     - 1,503 at 2.037 to 2.836
+     - 56 at 1.185 to 2.135
+     - 12 at 1.867 to 2.256
    * - ``u_part1``
-     - 1,508 at 1.990 to 3.512
-     - 55 at 1.160 to 1.979
-     - 12 at 1.237 to 1.800
+     - 1,503 at 2.086 to 2.884
+     - 56 at 1.234 to 2.184
+     - 12 at 1.916 to 2.304
    * - ``u_part2``
-     - 1,508 at 1.932 to 3.453
-     - 55 at 1.102 to 1.921
-     - 12 at 1.178 to 1.741
+     - 1,503 at 2.037 to 2.835
+     - 56 at 1.185 to 2.135
+     - 12 at 1.867 to 2.256
    * - ``u_part3``
-     - 1,508 at 1.941 to 3.462
-     - 55 at 1.111 to 1.930
-     - 12 at 1.187 to 1.750
+     - 1,503 at 2.073 to 2.871
+     - 56 at 1.220 to 2.171
+     - 12 at 1.903 to 2.291
 
-The largest insertion delay is 3.512 ns, at
-``u_part1/u_trace.stage3_pair[2]``, against 5.1 ns. The worst transition on the
-tree is 0.307 ns, against 0.5 ns. Each SRAM clock pin whose read data is
-captured arrives at least 0.329 ns before the earliest register that captures
-it (runs ``part_final_5`` and ``top_final_4``).
+The largest insertion delay is 2.884 ns, at
+``u_part1/u_trace.decayed_sum[2]``, against 5.1 ns. The worst transition on
+the tree is 0.334 ns, against 0.5 ns. Each SRAM clock pin whose read data is
+captured arrives at least 0.182 ns before the earliest register that captures
+it (runs ``part_final_8`` and ``top_final_8``). Eight antenna diodes on the
+partitions' clock nets are listed apart; they take no clock.
 
 The top sees the partition's clock latency as the mean arrival of the
 partition's registers after its clock pin. The top's settings carry it as
-``block_clock_latency`` (1.525 ns), the partition's mean at
-``slow_1p08V_125C_eol`` in run ``part_final_5``, and the top's tree delays the
+``block_clock_latency`` (1.607 ns), the partition's mean at
+``slow_1p08V_125C_eol`` in run ``part_final_6``; in run ``part_final_8`` the
+mean is 1.620 ns, 13 ps later. The top's tree delays the
 top's registers until they meet the legs' arrival plus that latency. The
 mean register arrivals at each corner, from the sign-off of each run, are:
 
@@ -361,25 +371,25 @@ mean register arrivals at each corner, from the sign-off of each run, are:
      - Top, ``clk_fabric`` (ns)
      - Partition, from its pin (ns)
    * - ``slow_1p08V_125C``
-     - 2.211
-     - 2.215
-     - 1.499
+     - 2.283
+     - 2.216
+     - 1.591
    * - ``slow_1p08V_125C_eol``
-     - 2.252
-     - 2.258
-     - 1.525
+     - 2.326
+     - 2.260
+     - 1.620
    * - ``typ_1p20V_25C``
-     - 1.409
+     - 1.448
      - 1.390
-     - 0.979
+     - 1.042
    * - ``fast_1p32V_m40C``
-     - 0.966
-     - 0.941
-     - 0.682
+     - 0.984
+     - 0.943
+     - 0.729
    * - ``fast_1p32V_m40C_eol``
-     - 0.982
-     - 0.959
-     - 0.693
+     - 1.002
+     - 0.961
+     - 0.740
 
 .. list-table::
    :header-rows: 1
@@ -389,28 +399,30 @@ mean register arrivals at each corner, from the sign-off of each run, are:
      - Limit
      - Run
    * - Across both levels, registers and SRAM clock pins
-     - 2.333 ns (1.178 to 3.512 ns)
+     - 1.279 ns (1.605 to 2.884 ns)
      - 0.7 ns
-     - ``clock-tree`` on ``part_final_5`` and ``top_final_4``
+     - ``clock-tree`` on ``part_final_8`` and ``top_final_8``
    * - Across both levels, registers alone
-     - 1.580 ns (1.932 to 3.512 ns)
+     - 0.914 ns (1.970 to 2.884 ns)
      - 0.7 ns
-     - ``clock-tree`` on ``part_final_5`` and ``top_final_4``
+     - ``clock-tree`` on ``part_final_8`` and ``top_final_8``
    * - Top registers, within the top
-     - 0.566 ns
+     - 0.709 ns
      - None
-     - Sign-off of ``top_final_4``
+     - Sign-off of ``top_final_8``
    * - Partition registers, within the partition
-     - 1.419 ns
+     - 0.744 ns
      - None
-     - Sign-off of ``part_final_5``
+     - Sign-off of ``part_final_8``
 
-The skew across the levels is over its limit and open. Most of it is the
-trace unit's decay stage, which is clocked nine buffers late, and its read
-registers, two buffers late, because the decay stage needs that time to meet
-setup at ``slow_1p08V_125C_eol`` (Pelister-SR specification, section Clock and
-power). The SRAM clock pins arrive ahead of the registers that capture their
-read data, and the check holds them there.
+The skew across the levels is over its limit and open. The earliest sink is
+the inbound map's clock pin (1.605 ns), which the top's tree sets 0.3 ns
+ahead of its earliest read register, so that an SRAM clock never comes after
+the registers that capture its read data. Among the registers, each
+partition's span 0.80 ns, its latest the decay stage's registers, and the
+top's earliest are the chip-link registers on a trunk tap. No branch is
+clocked late on purpose any more: the decay stage closes with a balanced
+clock (Pelister-SR specification, section Trace pipeline).
 
 In mode ``shift`` both clock ports carry ``clk_scan`` (40 ns). The constraints
 give both ports one clock edge, so bring the scan clock to ``clk_router`` and
@@ -454,9 +466,9 @@ edges of the block.
 The static IR-drop limit is 3% per rail across both levels. Because the drops
 of the two levels add, it is split as 1.5% in the partition and 1.5% at the
 top. Each level's figure takes ideal supplies at the level's supply pins and the
-power of the bench test ``workload`` at ``typ_1p20V_25C``, which is 6.147 mW
-per partition (run ``part_final_5``) and 41.89 mW for the router with its four
-partitions (run ``top_final_4``).
+power of the bench test ``workload`` at ``typ_1p20V_25C``, which is 5.882 mW
+per partition (run ``part_final_8``) and 41.80 mW for the router with its four
+partitions (run ``top_final_8``).
 
 .. list-table::
    :header-rows: 1
@@ -467,17 +479,19 @@ partitions (run ``top_final_4``).
      - Limit
      - Run
    * - ``psr_part``
-     - 0.081% (0.972 mV)
-     - 0.122% (1.47 mV)
+     - 0.066% (0.795 mV)
+     - 0.091% (1.09 mV)
      - 1.5%
-     - Sign-off of ``part_final_5``
+     - Sign-off of ``part_final_8``
    * - ``psr_top``
-     - 0.162% (1.95 mV)
-     - 0.157% (1.88 mV)
+     - 0.207% (2.49 mV)
+     - 0.411% (4.94 mV)
      - 1.5%
-     - Sign-off of ``top_final_4``
+     - Sign-off of ``top_final_8``
 
-The two levels together drop 0.243% on ``VDD`` and 0.279% on ``VSS``. The drop
+The two levels together drop 0.273% on ``VDD`` and 0.502% on ``VSS``. The
+top's worst drop lies at its north edge near x 1,681 um; it rose from 0.157%
+in run ``top_final_4`` and was not analysed. The drop
 in your grid up to the top's TopMetal2 straps is in neither figure.
 
 Resets
@@ -578,11 +592,11 @@ reads the kit's Liberty and ``flow/psr_top.sdc``, and reports the worst setup
 and hold slack at all five corners in both modes into
 ``build/checks/slack/MODE_CORNER.log``, with the worst paths beside it. It
 fails on a negative slack and on a loaded driver without parasitics. On runs
-``part_final_5`` and ``top_final_4`` it found 521 drivers without parasitics,
-none with a load, and passed.
+``part_final_8`` and ``top_final_8`` it found 604 drivers without
+parasitics, none with a load, and passed.
 
 The tables give the worst slack in ns of the top's sign-off (run
-``top_final_4``), the partition's sign-off (run ``part_final_5``) and the
+``top_final_8``), the partition's sign-off (run ``part_final_8``) and the
 flat check on both, and the flat figure minus the top's.
 
 .. list-table:: Setup and recovery
@@ -596,64 +610,64 @@ flat check on both, and the flat figure minus the top's.
      - Flat minus top
    * - ``func``
      - ``slow_1p08V_125C``
-     - 0.449
-     - 0.445
-     - 0.345
-     - -0.104
+     - 0.235
+     - 0.354
+     - 0.300
+     - +0.065
    * - ``func``
      - ``slow_1p08V_125C_eol``
-     - 0.089
-     - 0.138
-     - 0.136
-     - +0.047
+     - 0.039
+     - 0.095
+     - 0.095
+     - +0.056
    * - ``func``
      - ``typ_1p20V_25C``
-     - 1.855
-     - 1.802
-     - 1.760
-     - -0.095
+     - 1.689
+     - 1.713
+     - 1.722
+     - +0.033
    * - ``func``
      - ``fast_1p32V_m40C``
-     - 2.634
-     - 2.576
-     - 2.574
-     - -0.060
+     - 2.475
+     - 2.508
+     - 2.492
+     - +0.017
    * - ``func``
      - ``fast_1p32V_m40C_eol``
-     - 2.483
-     - 2.464
-     - 2.493
-     - +0.010
+     - 2.403
+     - 2.452
+     - 2.416
+     - +0.013
    * - ``shift``
      - ``slow_1p08V_125C``
-     - 13.399
-     - 14.324
-     - 9.544
-     - -3.855
+     - 12.236
+     - 14.183
+     - 9.835
+     - -2.401
    * - ``shift``
      - ``slow_1p08V_125C_eol``
-     - 13.137
-     - 14.050
-     - 9.170
-     - -3.967
+     - 11.963
+     - 13.978
+     - 9.471
+     - -2.492
    * - ``shift``
      - ``typ_1p20V_25C``
-     - 15.920
-     - 16.514
-     - 13.619
-     - -2.301
+     - 15.290
+     - 16.388
+     - 13.785
+     - -1.505
    * - ``shift``
      - ``fast_1p32V_m40C``
-     - 17.321
-     - 17.759
-     - 15.928
-     - -1.393
+     - 17.007
+     - 17.667
+     - 16.018
+     - -0.989
    * - ``shift``
      - ``fast_1p32V_m40C_eol``
-     - 17.207
-     - 17.638
-     - 15.790
-     - -1.417
+     - 16.907
+     - 17.590
+     - 15.889
+     - -1.018
 
 .. list-table:: Hold and removal
    :header-rows: 1
@@ -666,95 +680,90 @@ flat check on both, and the flat figure minus the top's.
      - Flat minus top
    * - ``func``
      - ``slow_1p08V_125C``
-     - 0.336
-     - 0.376
-     - 0.306
-     - -0.030
+     - 0.361
+     - 0.354
+     - 0.354
+     - -0.007
    * - ``func``
      - ``slow_1p08V_125C_eol``
-     - 0.269
-     - 0.326
-     - 0.269
-     - 0.000
+     - 0.325
+     - 0.323
+     - 0.323
+     - -0.002
    * - ``func``
      - ``typ_1p20V_25C``
-     - 0.212
-     - 0.225
-     - 0.187
-     - -0.025
+     - 0.201
+     - 0.189
+     - 0.201
+     - 0.000
    * - ``func``
      - ``fast_1p32V_m40C``
-     - 0.129
-     - 0.116
-     - 0.104
-     - -0.025
+     - 0.107
+     - 0.091
+     - 0.109
+     - +0.002
    * - ``func``
      - ``fast_1p32V_m40C_eol``
-     - 0.098
-     - 0.068
-     - 0.068
-     - -0.030
+     - 0.096
+     - 0.091
+     - 0.096
+     - 0.000
    * - ``shift``
      - ``slow_1p08V_125C``
-     - 0.336
-     - 0.376
-     - 0.306
-     - -0.030
+     - 0.362
+     - 0.354
+     - 0.354
+     - -0.008
    * - ``shift``
      - ``slow_1p08V_125C_eol``
-     - 0.269
-     - 0.326
-     - 0.269
-     - 0.000
+     - 0.325
+     - 0.323
+     - 0.323
+     - -0.002
    * - ``shift``
      - ``typ_1p20V_25C``
-     - 0.212
-     - 0.225
      - 0.187
-     - -0.025
+     - 0.189
+     - 0.201
+     - +0.014
    * - ``shift``
      - ``fast_1p32V_m40C``
-     - 0.126
-     - 0.116
-     - 0.104
-     - -0.022
+     - 0.107
+     - 0.091
+     - 0.109
+     - +0.002
    * - ``shift``
      - ``fast_1p32V_m40C_eol``
-     - 0.098
-     - 0.068
-     - 0.068
-     - -0.030
+     - 0.096
+     - 0.091
+     - 0.096
+     - 0.000
 
-In mode ``func`` the worst setup path in both analyses runs from
-``chiplink_out_ready`` into the chip-link output buffer, and it ends at the
-same register in both at every corner but ``fast_1p32V_m40C``
-(``u_chiplink.out_buffer_data[71]`` at the slow corners, ``[81]`` at the
-others). Its cells and wires are the same in both, so the difference of -0.104
-to +0.047 ns comes from the libraries and the clocks that it is timed with.
-There are two known causes. At the three fresh corners the flat check reads the
-kit's cell Liberty and sign-off the older platform copies, and these are the
-corners where the flat figure is lower, by 0.060 to 0.104 ns. The port budget's
-reference is taken over the top's registers alone in the top's sign-off and
-over the partitions' registers as well in the flat session. The difference has
-not been split between the two.
+In mode ``func`` at ``slow_1p08V_125C_eol`` the top's sign-off finds its worst
+setup path from ``chiplink_out_ready`` into
+``u_chiplink.chiplink_out_data[29]`` (+0.039 ns). The flat check times the
+same path at +0.11 ns, about 0.07 ns better; its worst path is the
+partitions' decay stage (``u_partN/u_trace.decayed_sum[3]``, +0.095 ns,
+the partition's own sign-off figure). The port budget's reference is taken
+over the top's registers alone in the top's sign-off and over the
+partitions' registers as well in the flat session, which moves the input's
+arrival; that difference has not been split from the others. Both analyses
+read the kit's cell Liberty at every corner.
 
-The worst hold path at the slow and typical corners is also a top path in both
-(the outbound map's BIST inputs). The flat figure is the same at
-``slow_1p08V_125C_eol`` and up to 0.030 ns lower at the fresh corners. At the
-fast corners the flat worst hold path lies inside a partition
-(``u_part2/u_trace.decayed[23]``), which the partition's sign-off covers. At
-``fast_1p32V_m40C_eol`` both give 0.068 ns, and at ``fast_1p32V_m40C``, a fresh
-corner, the flat figure is 0.012 ns below the partition's figure.
+The worst hold path at the slow corners lies inside a partition in the flat
+check (``u_partN/u_xbar_rx.skid_word[17]``), with the partition's own
+figure, and at the fast corners it is a top path in both (the crossbar
+queues' scan inputs, +0.096 ns at ``fast_1p32V_m40C_eol``).
 
 In mode ``shift`` the flat check finds a path that the top's sign-off does not
 have. With ``test_mode`` high, ``rst_router_n`` passes the bypassed
 synchronizers to all registers, and the flat worst path runs from the port
-into a partition (``u_part2/u_trace.g_decay[11].u_decay_gate``, 9.170 ns at
-``slow_1p08V_125C_eol`` against its 20 ns bound). The partition's Liberty model
-is written in mode ``func``, where the reset reaches only the partition's
-synchronizer, so the top's sign-off cannot see that path. This is the cause of
-the shift-mode differences of -1.393 to -3.967 ns, and the flat check is the
-only timing of that path across the levels.
+into a partition (``u_part1/u_cfg.u_inc_gate``, 9.471 ns of slack at
+``slow_1p08V_125C_eol``). The partition's Liberty model is written in mode
+``func``, where the reset reaches only the partition's synchronizer, so the
+top's sign-off cannot see that path. This is the cause of the shift-mode
+differences of -0.989 to -2.492 ns, and the flat check is the only timing of
+that path across the levels.
 
 Estimated figures
 -----------------
@@ -769,49 +778,41 @@ read them as such.
    * - Figure
      - What it rests on
      - Run
-   * - Clock pin slew, 166 ps in the partition and 77 ps at the top
+   * - Clock pin slew, 126.3 ps in the partition and 80.3 ps at the top
      - ``typ_1p20V_25C`` only. The other corners are not checked.
-     - ``part_final_5``, ``top_final_4``
-   * - Power, 6.147 mW per partition and 41.89 mW in all
+     - ``part_final_8``, ``top_final_8``
+   * - Power, 5.882 mW per partition and 41.80 mW in all
      - ``typ_1p20V_25C`` only, with activity from a simulation without cell
        delays, so glitch power is left out. The top counts each partition
        with the power from the partition's run.
-     - ``part_final_5``, ``top_final_4``
+     - ``part_final_8``, ``top_final_8``
    * - Static IR drop of both levels
      - That power, with ideal supplies at each level's pins
-     - ``part_final_5``, ``top_final_4``
+     - ``part_final_8``, ``top_final_8``
    * - Top sign-off setup and hold
      - The partition as its Liberty model, which holds mode ``func`` only.
        The flat check covers what the model leaves out (see Timing across
        the levels).
-     - ``top_final_4``
+     - ``top_final_8``
    * - Parasitics at the slow and fast corners
      - The kit's nominal extraction rules, with capacitance scaled by 1.12
        for maximum RC and 0.88 for minimum RC
-     - ``part_final_5``, ``top_final_4``
-   * - ``block_clock_latency``, 1.525 ns
-     - The partition's mean at ``slow_1p08V_125C_eol`` only. The top's tree
+     - ``part_final_8``, ``top_final_8``
+   * - ``block_clock_latency``, 1.607 ns
+     - The partition's mean at ``slow_1p08V_125C_eol`` only, from run
+       ``part_final_6``; ``part_final_8`` measures 1.620 ns. The top's tree
        is balanced to it at that corner.
-     - ``part_final_5``
-   * - Top and partition registers at 2.639 and 2.622 ns at the clock tree
+     - ``part_final_6``, ``part_final_8``
+   * - Top and partition registers at 2.694 and 2.660 ns at the clock tree
        stage
      - Placement parasitics. The sign-off measures the top's mean at
-       2.252 ns.
-     - ``top_final_4``
-   * - SRAM output loads in the partition, up to 68.5 fF against 64 fF
-     - The ECO judged them on placement estimates, which read lower than the
-       extraction.
-     - ``part_final_5``
+       2.326 ns.
+     - ``top_final_8``
    * - Partition cluster budget of 4.0 ns
      - An allowance of 0.6 ns for the top's wiring, which the top's sign-off
        and the flat check then verify
-     - ``part_final_5``
-   * - Sign-off figures at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-       ``fast_1p32V_m40C``
-     - The ORFS platform's cell Liberty, an older revision than the kit's
-       Liberty that the ``_eol`` corners and the flat check read
-     - ``part_final_5``, ``top_final_4``
+     - ``part_final_8``
    * - ``psr_top`` timing models in the hand-off
      - Mode ``func`` only, read with the grade's Liberty copies, which sign-off
        does not record
-     - ``top_final_4``
+     - ``top_final_8``
