@@ -300,8 +300,28 @@ the figure.
      - 0
      - 4,483,526 (87.3%)
      - 2026-12-23
+   * - ``part_final_9`` (release 1.1)
+     - psr_part
+     - sign-off, PASS, from a clean clone of commit 15dbb72
+     - 0.095
+     - 0.000
+     - 0.091
+     - 0
+     - 0
+     - 570,536 (61.7%)
+     - 2026-12-23
+   * - ``top_final_9`` (release 1.1)
+     - psr_top
+     - sign-off, PASS, from a clean clone of commit 15dbb72
+     - 0.039
+     - 0.000
+     - 0.096
+     - 0
+     - 0
+     - 4,483,526 (87.3%)
+     - 2026-12-23
 
-``part_final_1`` to ``part_final_8``, ``top_final_2``, ``top_final_4`` and later top runs
+``part_final_1`` to ``part_final_9``, ``top_final_2``, ``top_final_4`` and later top runs
 give sign-off's figures (extracted, maximum RC), hold at the worst corner
 and mode. The flow's own extraction of
 ``part_final_1`` read a WNS of 0.512 ns and a hold of -0.614 ns, because it

@@ -22,8 +22,12 @@ scan shift, the reset simulation on the RTL and the final netlists, grid
 current, the trunk report, the floorplan targets and the grade check pass;
 the clock-tree check fails on skew alone (1.279 ns against 0.7 ns), which
 stands in `signoff/pending`. Release 1.0 (runs `part_final_7`,
-`top_final_5`, commit a489a28) predates these runs; no clean release run
-and no `signoff run --release` has been made of this commit yet.
+`top_final_5`, commit a489a28) predates these runs. Release 1.1 is one
+clean run of `make -j2 signoff CORES=6` and `make handoff` from commit
+15dbb72 (runs `part_final_9` and `top_final_9`): both levels give SIGNOFF
+PASS, their databases match those of `part_final_8` and `top_final_8` by
+checksum, and the own checks give the same verdicts; see Pelister-SR
+release 1.1 in `doc/`. `signoff run --release` has not been run.
 
 <img src="runs/psr_top.png" width="240" alt="Routed psr_top">
 
@@ -78,10 +82,9 @@ registers span 0.80 ns, and the chip-link registers that hang on a trunk
 tap come 0.50 ns before the top's mean. Thin margins: the top's port
 register skew is 0.5 ps inside its limit and its setup slack is 39 ps.
 
-Not done yet: a release from a clean checkout of the signed-off commit with
-`make signoff`, `signoff run --release` on each level, and a refresh of the
-integration notes' figures (parts of them still come from runs
-`part_final_5` and `top_final_4`).
+Not done yet: `signoff run --release` on each level, and a fresh
+measurement of the integration notes' pin positions and supply straps, which
+still name runs `part_final_5` and `top_final_4`.
 
 ## Using the repository
 
