@@ -27,7 +27,8 @@ clean run of `make -j2 signoff CORES=6` and `make handoff` from commit
 15dbb72 (runs `part_final_9` and `top_final_9`): both levels give SIGNOFF
 PASS, their databases match those of `part_final_8` and `top_final_8` by
 checksum, and the own checks give the same verdicts; see Pelister-SR
-release 1.1 in `doc/`. `signoff run --release` has not been run.
+release 1.1 in `doc/`. `signoff run --release` on that data gives SIGNOFF
+PASS on both levels.
 
 <img src="runs/psr_top.png" width="240" alt="Routed psr_top">
 
@@ -82,7 +83,7 @@ registers span 0.80 ns, and the chip-link registers that hang on a trunk
 tap come 0.50 ns before the top's mean. Thin margins: the top's port
 register skew is 0.5 ps inside its limit and its setup slack is 39 ps.
 
-Not done yet: `signoff run --release` on each level, and a fresh
+Not done yet: a fresh
 measurement of the integration notes' pin positions and supply straps, which
 still name runs `part_final_5` and `top_final_4`.
 
