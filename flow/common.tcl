@@ -89,3 +89,47 @@ proc crossing_column {left bottom right top x} {
     }
     return [list $column [expr {($bottom + $top) / 2}]]
 }
+
+# Split every net of the given signal types that would cross an SRAM between the rows above and below it, at a
+# buffer in the open column beside the SRAM, and return the number of buffers. Nothing runs upright over an SRAM
+# below Metal5, and the global router takes no detour that long. The buffers are named after prefix.
+proc microns {box} {
+    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+}
+proc split_sram_crossings {types prefix} {
+    global macros clock_buffers
+    set block [ord::get_db_block]
+    lassign [microns [$block getCoreArea]] core_left core_bottom core_right core_top
+    set split 0
+    foreach macro [$block getInsts] {
+        if {[[$macro getMaster] getName] ni $macros} continue
+        lassign [microns [$macro getBBox]] left bottom right top
+        if {$bottom - $core_bottom < 20 || $core_top - $top < 20} continue
+        foreach net [$block getNets] {
+            if {[$net getSigType] ni $types || [$net isSpecial] || [llength [$net getITerms]] < 2} continue
+            if {[$net getNonDefaultRule] ne "NULL"} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            lassign [microns [$driver getBBox]] x y
+            if {$x < $left || $x > $right || ($y > $bottom && $y < $top)} continue
+            set far {}
+            set far_xs [list $x]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                lassign [microns [$iterm getBBox]] load_x load_y
+                if {$load_x < $left || $load_x > $right} continue
+                if {($y <= $bottom && $load_y >= $top) || ($y >= $top && $load_y <= $bottom)} {
+                    lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                    lappend far_xs $load_x
+                }
+            }
+            if {![llength $far]} continue
+            set column [crossing_column $left $bottom $right $top [expr {[tcl::mathop::+ {*}$far_xs] / [llength $far_xs]}]]
+            set cell [expr {[$net getSigType] eq "CLOCK" ? [lindex $clock_buffers end-1] : "sg13g2_buf_4"}]
+            insert_buffer -net [get_nets [$net getName]] -buffer_cell $cell -load_pins $far \
+                -location $column -buffer_name ${prefix}_$split
+            incr split
+        }
+    }
+    return $split
+}

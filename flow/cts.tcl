@@ -94,6 +94,42 @@ foreach iterm [$root_net getITerms] {
     $iterm disconnect
 }
 
+# Move a clock gate that stands across an SRAM from the centre of the registers that it clocks to that centre, so
+# that its branch needs no crossing. A gate whose registers lie on both sides stays, as the trace increment's gate
+# below the upper trace bank does; it moved no gate in run part_final_11.
+set gate_srams [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] in $macros ? [$inst getBBox] : [continue]}}]
+set gates_moved 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [$inst getLocation] gate_x gate_y
+    foreach box $gate_srams {
+        if {(($gate_x < [$box xMin] || $gate_x > [$box xMax]) && ($x < [$box xMin] || $x > [$box xMax]))
+            || !(($gate_y <= [$box yMin] && $y >= [$box yMax]) || ($gate_y >= [$box yMax] && $y <= [$box yMin]))} continue
+        $inst setLocation $x $y
+        puts [format "cts: %s moved to the centre of its %d registers at (%.1f, %.1f) um, across an SRAM from (%.1f, %.1f) um" \
+            [$inst getName] [llength $xs] [dbu $x] [dbu $y] [dbu $gate_x] [dbu $gate_y]]
+        incr gates_moved
+        break
+    }
+}
+if {$gates_moved} {
+    detailed_placement
+}
+puts "cts: $gates_moved clock gates moved to their registers"
+
 # Build the stock tree from every clock port, so that the gates' branches are balanced against the free ones
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
     -sink_clustering_enable -sink_clustering_size $leaf_cluster_size -sink_clustering_max_diameter $leaf_cluster_diameter \
@@ -143,11 +179,68 @@ for {set index 0} {$index < $trunk_taps} {incr index} {
     [$tap findITerm A] connect $feed
     lappend taps [list $along [drive $tap clock_tap_net_$index]]
 }
+# The SRAM that a clock net from the trunk line straight to a point would cross, the one nearest the line, or
+# nothing. Only a trunk laid across the core has rows beyond an SRAM, and a net crosses an SRAM only upright.
+set trunk_srams [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] in $macros ? [$inst getBBox] : [continue]}}]
+proc sram_across {x y} {
+    global horizontal line trunk_srams
+    if {!$horizontal} { return "" }
+    set crossed ""
+    set nearest 0
+    foreach box $trunk_srams {
+        lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {dbu $value}] left bottom right top
+        if {$x < $left || $x > $right || $bottom < min($y, $line) || $top > max($y, $line)} continue
+        set distance [expr {min(abs($bottom - $line), abs($top - $line))}]
+        if {$crossed eq "" || $distance < $nearest} {
+            set crossed $box
+            set nearest $distance
+        }
+    }
+    return $crossed
+}
+# The tap of the rows beyond an SRAM: a tap on the trunk line above or below the open column beside the SRAM,
+# where the route stage would split a net that crosses it, made when first asked for. Its net runs down the
+# column, so the branches beyond the SRAM hang at a tap's depth like every other branch. Hung on a tap on the
+# line, the rows below the upper trace bank got their clock through a crossing buffer that the tree's balance
+# never saw, and their registers came up to 0.48 ns later on the routed wires than the tree had them in run
+# part_final_10.
+set region_taps {}
+proc region_tap {box} {
+    global region_taps taps feed buffer_master line
+    if {[dict exists $region_taps $box]} {
+        return [dict get $region_taps $box]
+    }
+    set column [crossing_column [dbu [$box xMin]] [dbu [$box yMin]] [dbu [$box xMax]] [dbu [$box yMax]] \
+        [dbu [expr {([$box xMin] + [$box xMax]) / 2}]]]
+    if {![llength $column]} {
+        dict set region_taps $box ""
+        return ""
+    }
+    set along [lindex $column 0]
+    set index [llength $taps]
+    set tap [place_buffer clock_tap_$index $buffer_master $along $line]
+    [$tap findITerm A] connect $feed
+    set net [drive $tap clock_tap_net_$index]
+    lappend taps [list $along $net]
+    dict set region_taps $box $net
+    puts [format "cts: clock_tap_net_%d at %.0f um for the rows beyond the SRAM at y %.0f to %.0f um" $index $along \
+        [dbu [$box yMin]] [dbu [$box yMax]]]
+    return $net
+}
 proc nearest_tap {iterm} {
-    global taps horizontal
+    global taps horizontal sram_region_taps
     set box [$iterm getBBox]
+    if {[info exists sram_region_taps] && $sram_region_taps} {
+        set sram [sram_across [dbu [expr {([$box xMin] + [$box xMax]) / 2}]] [dbu [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        if {$sram ne ""} {
+            set net [region_tap $sram]
+            if {$net ne ""} { return $net }
+        }
+    }
     set along [dbu [expr {$horizontal ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]]
-    return [lindex [lsort -real -index 0 [lmap tap $taps {list [expr {abs([lindex $tap 0] - $along)}] [lindex $tap 1]}]] 0 1]
+    return [lindex [lsort -real -index 0 [lmap tap $taps {
+        expr {[lindex $tap 1] in [dict values $::region_taps] ? [continue] : [list [expr {abs([lindex $tap 0] - $along)}] [lindex $tap 1]]}
+    }]] 0 1]
 }
 
 # Hang the branches and any sink of the upper levels on the nearest tap, and remove the upper levels
@@ -168,6 +261,17 @@ foreach net [lrange $upper_nets 1 end] {
     odb::dbNet_destroy $net
 }
 [$root findITerm A] connect $root_net
+
+# Delay the whole tree by root_delay_stages buffers between the clock port and the root, so that the level's
+# registers meet those of the level around it (root_delay_stages in the partition's settings).
+if {[info exists root_delay_stages]} {
+    for {set stage 0} {$stage < $root_delay_stages} {incr stage} {
+        insert_buffer -net [get_nets [$root_net getName]] -buffer_cell $trunk_cell -load_pins [get_pins clock_trunk_root/A] \
+            -location [point [expr {$root_at + ($root_at > ($low + $high) / 2 ? -1 : 1) * 15.0 * ($stage + 1)}]] \
+            -buffer_name clock_root_delay_$stage -net_name clock_root_delay_net_$stage
+    }
+    puts "cts: $root_delay_stages delay buffers in front of the root"
+}
 puts "cts: $moved sinks of the upper levels moved to taps"
 foreach tap $taps {
     set net [lindex $tap 1]
@@ -210,7 +314,7 @@ dict for {macro iterms} $sram_pins {
     set buffer [odb::dbInst_create $block $sram_master sram_clock_$index]
     $buffer setLocation [um $x] [um $y]
     $buffer setPlacementStatus PLACED
-    set tap [nearest_tap [lindex $iterms 0]]
+    set tap [nearest_tap [$buffer findITerm A]]
     [$buffer findITerm A] connect $tap
     set net [drive $buffer sram_clock_net_$index]
     foreach iterm $iterms {
@@ -230,7 +334,7 @@ foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
     set_dont_touch [get_nets [$net getName]]
 }
-set_dont_touch [get_cells -quiet {clock_trunk_* clock_tap_* clock_leg_*}]
+set_dont_touch [get_cells -quiet {clock_trunk_* clock_tap_* clock_leg_* clock_root_delay_*}]
 
 proc compare_x {a b} {
     return [expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}]
@@ -283,7 +387,11 @@ proc macro_side {box x y} {
 }
 set index 0
 set columns 0
-foreach net [$block getNets] {
+set promoted 0
+set climbed 0
+foreach net [lsort -dictionary [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? [$net getName] : [continue]}}]] {
+    set net [$block findNet $net]
+    if {$net eq "NULL"} continue
     if {[$net getSigType] ne "CLOCK"} continue
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -319,7 +427,29 @@ foreach net [$block getNets] {
         }
         if {![llength $column]} { set far_side "" }
         if {[dict size $sides] < 2 && $far_side eq ""} continue
+        # The driver keeps the pins on its own side. Each other side gets a buffer, fed from the driver's own input
+        # where that net has room under the fanout limit, so that its pins stay at the depth of the rest of the
+        # tree. A buffer for every side behind the driver put the trace unit's decay stage registers 0.13 to 0.23 ns
+        # after the arrival that 98% of the partition's registers reach, in the tree stage of run part_final_10.
+        set driver_inst [$driver getInst]
+        set net_name [$net getName]
+        # A net that a clock gate drives takes no more loads: the gate comes in one strength only, and its output
+        # reached 0.91 ns of slew with two side buffers on it in run part_trial_3
+        set parent ""
+        if {[regexp {^(clkbuf|delaybuf|clock_split)} [$driver_inst getName]] && [[$driver_inst getMaster] getName] in $clock_buffers} {
+            set parent [[$driver_inst findITerm A] getNet]
+            set upper [$parent getFirstOutput]
+            if {$upper eq "NULL" || [[[$upper getInst] getMaster] getName] ni $clock_buffers} {
+                set parent ""
+            }
+        }
+        set kept 0
+        set behind 0
         dict for {side iterms} $sides {
+            if {$side eq $driver_side && $side ne $far_side} {
+                set kept 1
+                continue
+            }
             if {$side eq $far_side} {
                 set location $column
                 incr columns
@@ -332,18 +462,56 @@ foreach net [$block getNets] {
             insert_buffer -net [get_nets [$net getName]] -buffer_cell [lindex $clock_buffers end-1] \
                 -load_pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
                 -location $location -buffer_name clock_side_$index -net_name clock_side_net_$index
+            # The far side's buffer climbs one level more where that net has room, since the detour through the
+            # column costs about a buffer's delay: fed from the driver's input, the decay stage's registers beyond the
+            # bank still came 0.14 ns after the arrival that 98% of the registers reach, in the tree stage of run
+            # part_trial_1
+            set feed_net $parent
+            if {$side eq $far_side && $parent ne ""} {
+                set upper [$parent getFirstOutput]
+                if {[regexp {^(clkbuf|delaybuf|clock_split)} [[$upper getInst] getName]]} {
+                    set grandparent [[[$upper getInst] findITerm A] getNet]
+                    set top_driver [$grandparent getFirstOutput]
+                    if {$top_driver ne "NULL" && [[[$top_driver getInst] getMaster] getName] in $clock_buffers
+                        && [llength [$grandparent getITerms]] - 1 < $leaf_cluster_size} {
+                        set feed_net $grandparent
+                    }
+                }
+            }
+            if {$feed_net ne "" && [llength [$feed_net getITerms]] - 1 < $leaf_cluster_size} {
+                # The new buffer is the driver of the side's pins now
+                set input [[[[[lindex $iterms 0] getNet] getFirstOutput] getInst] findITerm A]
+                $input disconnect
+                $input connect $feed_net
+                incr promoted
+                if {$feed_net ne $parent} { incr climbed }
+            } else {
+                incr behind
+            }
             incr index
         }
-        puts "cts: split [$net getName] across a macro into [dict size $sides] sides[expr {$far_side ne "" ? ", the far side at the crossing column" : ""}]"
+        # A driver left with no load goes
+        if {!$kept && !$behind} {
+            set output [[$driver_inst findITerm X] getNet]
+            odb::dbInst_destroy $driver_inst
+            odb::dbNet_destroy $output
+        }
+        puts "cts: split $net_name across a macro into [dict size $sides] sides[expr {$far_side ne "" ? ", the far side at the crossing column" : ""}][expr {$kept ? ", the near side kept on its driver" : ""}], $behind behind the driver"
         break
     }
 }
-puts "cts: $index side buffers, $columns of them in a crossing column"
+puts "cts: $index side buffers, $columns of them in a crossing column, $promoted fed from above the driver, $climbed of them two levels up"
 
 # Hang a tree buffer that stands across an SRAM from its driver on the nearest tap instead, where the tap does not
 # stand across that SRAM too. Split by the route stage's crossing buffer, the branch from below the maps to the
 # chip-link strip above them came a buffer and a detour late, and put 30 port registers up to 0.97 ns after the
 # mean in run top_final_5 (limit 0.5 ns). From a tap the branch comes early, which the leaf balance below evens out.
+# A clock gate's clock pin moves the same way. Legalize first, since the tree builder leaves buffers over an SRAM
+# that legalization then puts on one side of it: found unlegalized, two nets of the partition's tree that crossed
+# the upper trace bank once legalized were split only in the route stage, and their registers came up to 0.35 ns
+# later on the routed wires than this stage had them in run part_trial_2.
+global_connect
+detailed_placement
 set rehung 0
 if {[info exists crossing_branches_to_taps] && $crossing_branches_to_taps} {
     foreach box $sram_boxes {
@@ -354,7 +522,9 @@ if {[info exists crossing_branches_to_taps] && $crossing_branches_to_taps} {
             lassign [[$driver getInst] getLocation] x y
             if {$x < [$box xMin] || $x > [$box xMax] || ($y > [$box yMin] && $y < [$box yMax])} continue
             foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal] || ![regexp {^(clkbuf|delaybuf|clock_)} [[$iterm getInst] getName]]} continue
+                if {![$iterm isInputSignal]} continue
+                if {![regexp {^(clkbuf|delaybuf|clock_)} [[$iterm getInst] getName]]
+                    && ![string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]]} continue
                 lassign [[$iterm getInst] getLocation] load_x load_y
                 if {$load_x < [$box xMin] || $load_x > [$box xMax]} continue
                 if {!(($y <= [$box yMin] && $load_y >= [$box yMax]) || ($y >= [$box yMax] && $load_y <= [$box yMin]))} continue
@@ -372,7 +542,14 @@ if {[info exists crossing_branches_to_taps] && $crossing_branches_to_taps} {
         }
     }
 }
-puts "cts: $rehung tree buffers across an SRAM moved to a tap"
+puts "cts: $rehung tree buffers and clock gates across an SRAM moved to a tap"
+
+# Split every other clock net that would cross an SRAM at a buffer in the open column beside it, here rather than
+# in the route stage, so that the balance below counts the buffer and the detour. Split in the route stage, four
+# nets of the partition's tree, a trunk tap among them, put their registers up to 0.48 ns later than the tree had
+# them in run part_final_10, where the registers spread over 0.87 ns on the routed wires against 0.54 ns here.
+set crossings [split_sram_crossings CLOCK clock_crossing]
+puts "cts: $crossings clock nets split beside the SRAMs"
 
 # Connect the supplies of the new buffers and legalize the tree around the trunk buffers
 global_connect

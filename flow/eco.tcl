@@ -4,6 +4,9 @@ set clock_tree_built 1
 set psr_corners {slow_1p08V_125C_eol fast_1p32V_m40C_eol}
 source flow/common.tcl
 source flow/$level/eco.tcl
+# The lead that the ECO leaves each SRAM clock ahead of its earliest read register, where the level sets one apart
+# from the tree stage's
+set eco_sram_lead [expr {[info exists eco_sram_clock_lead] ? $eco_sram_clock_lead : $sram_clock_lead}]
 load_stage $build/6_route.odb
 set_layer_rc -layer TopMetal1 -resistance 1.28E-05 -capacitance 1.10E-04
 set block [ord::get_db_block]
@@ -56,12 +59,94 @@ proc clock_pin_misses {} {
     }
     return $pins
 }
+# The router clock's leaves on the wires last extracted, as the arrival that 98% of the level's registers reach
+# and a dict of each leaf net's mean register arrival. A partition's clock pin is no register here.
+proc leaf_arrivals {} {
+    global clock_port psr_corners
+    set corner [lindex $psr_corners 0]
+    # Bring the arrivals up to date first
+    mean_clock_arrival $clock_port $corner
+    set leaves {}
+    set times {}
+    foreach pin [get_pins -quiet [all_registers -clock_pins]] {
+        if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {![dict exists $arrivals $clock_port $corner]} continue
+        set time [sta::time_sta_ui [dict get $arrivals $clock_port $corner]]
+        dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $time
+        lappend times $time
+    }
+    set times [lsort -real $times]
+    set late_end [lindex $times [expr {int(0.98 * ([llength $times] - 1))}]]
+    # At the top, the late end is the later of the top's own and each partition's, which is the arrival at its
+    # clock pin and the partition's own late end after it
+    if {[info exists ::block_late_end]} {
+        foreach inst [[ord::get_db_block] getInsts] {
+            set master [$inst getMaster]
+            if {![$master isBlock] || [$master getName] in $::macros} continue
+            set pin [sta::find_pin [$inst getName]/$clock_port]
+            set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+            if {![dict exists $arrivals $clock_port $corner]} continue
+            set late_end [expr {max($late_end, [sta::time_sta_ui [dict get $arrivals $clock_port $corner]] + $::block_late_end)}]
+        }
+    }
+    return [list $late_end [dict map {name values} $leaves {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]]
+}
+# Leaves more than eco_leaf_window before the late end, each as its net and how far before it
+proc early_leaves {} {
+    global eco_leaf_window
+    if {![info exists eco_leaf_window]} { return {} }
+    lassign [leaf_arrivals] late_end means
+    set early {}
+    dict for {name mean} $means {
+        if {$late_end - $mean > $eco_leaf_window} { lappend early $name [expr {$late_end - $mean}] }
+    }
+    return $early
+}
+# SRAM clock buffers whose SRAM is clocked more than the ECO's lead and a delay buffer before the earliest register
+# that takes its read data, each as the buffer's name and the lead
+proc early_srams {} {
+    global block clock_port psr_corners eco_leaf_step eco_leaf_window
+    if {![info exists eco_leaf_window]} { return {} }
+    set corner [lindex $psr_corners 0]
+    mean_clock_arrival $clock_port $corner
+    set early {}
+    for {set index 0} {[$block findInst sram_clock_$index] ne "NULL"} {incr index} {
+        set buffer [$block findInst sram_clock_$index]
+        set macro ""
+        foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} { set macro [$iterm getInst] }
+        }
+        if {$macro eq ""} continue
+        set clock_pin [sta::find_pin [$macro getName]/[expr {[$macro findITerm A_CLK] ne "NULL" ? "A_CLK" : "CLK"}]]
+        set arrivals [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise]
+        if {![dict exists $arrivals $clock_port $corner]} continue
+        set arrival [sta::time_sta_ui [dict get $arrivals $clock_port $corner]]
+        set captures {}
+        foreach endpoint [get_fanout -from [get_pins [$macro getName]/A_DOUT*] -endpoints_only -flat] {
+            set register_clock [sta::find_pin [get_full_name [get_cells -of_objects $endpoint]]/CLK]
+            if {$register_clock eq "NULL" || $register_clock eq ""} continue
+            set register_arrivals [::clock_arrival::at_vertex [lindex [$register_clock vertices] 0] rise]
+            if {[dict exists $register_arrivals $clock_port $corner]} {
+                lappend captures [sta::time_sta_ui [dict get $register_arrivals $clock_port $corner]]
+            }
+        }
+        if {![llength $captures]} continue
+        set lead [expr {[tcl::mathfunc::min {*}$captures] - $arrival}]
+        if {$lead - $::eco_sram_lead > $eco_leaf_step} { lappend early sram_clock_$index $lead }
+    }
+    return $early
+}
 proc misses {} {
     lassign [sram_pin_misses] inputs outputs
-    return [dict create slew [sta::max_slew_violation_count] load [sta::max_capacitance_violation_count] \
+    set counts [dict create slew [sta::max_slew_violation_count] load [sta::max_capacitance_violation_count] \
         fanout [sta::max_fanout_violation_count] setup [sta::endpoint_violation_count max] \
         hold [sta::endpoint_violation_count min] sram [expr {[llength $inputs] + [llength $outputs]}] \
         clock [llength [clock_pin_misses]]]
+    if {[info exists ::eco_leaf_window]} {
+        dict set counts skew [expr {[llength [early_leaves]] / 2 + [llength [early_srams]] / 2}]
+    }
+    return $counts
 }
 proc report_misses {title counts} {
     set text [join [lmap {key value} $counts {expr {"$key $value"}}] {, }]
@@ -83,9 +168,19 @@ proc router_markers {report} {
     close $stream
     return $count
 }
-# True when counts and markers b beat a: fewer markers, or as many and fewer other misses
+# True when counts and markers b beat a: fewer markers, or as many and fewer misses of the limits, or as many of
+# those too and fewer early leaves and SRAM clocks
+proc limit_misses {counts} {
+    return [total [dict remove $counts skew]]
+}
 proc better {markers_b counts_b markers_a counts_a} {
-    return [expr {$markers_b < $markers_a || ($markers_b == $markers_a && [total $counts_b] < [total $counts_a])}]
+    if {$markers_b != $markers_a} {
+        return [expr {$markers_b < $markers_a}]
+    }
+    if {[limit_misses $counts_b] != [limit_misses $counts_a]} {
+        return [expr {[limit_misses $counts_b] < [limit_misses $counts_a]}]
+    }
+    return [expr {[total $counts_b] < [total $counts_a]}]
 }
 
 # Repeat repair, reroute and extraction until nothing is over a limit or a round gains nothing. Each round
@@ -128,6 +223,43 @@ for {set round 1} {$round <= $eco_rounds && [total $best_counts]} {incr round} {
         puts "eco: $gate clocked $count buffers late"
         incr gate_index
     }
+    # Delay each leaf of the router clock that comes more than eco_leaf_window before the late end of the level's
+    # registers, by a chain of buffers at its driver sized to bring it to the middle of the window, and each SRAM
+    # clock that leads its earliest read register by more than its lead and a buffer, by one buffer in front of
+    # its clock buffer. The tree stage balances on placement estimates, which put the partition's leaves up to
+    # 0.18 ns early and 0.40 ns late on the routed wires in run part_trial_3, against its 0.3 ns window.
+    set delayed 0
+    set delay_buffers 0
+    if {[info exists eco_leaf_window]} {
+        foreach {name gap} [early_leaves] {
+            set net [get_nets $name]
+            set driver [get_pins -quiet -of_objects $net -filter direction==output]
+            if {$driver eq ""} continue
+            set count [expr {max(1, min($eco_leaf_stages, round(($gap - $eco_leaf_window / 2) / $eco_leaf_step)))}]
+            set location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] {dbu $value}]
+            for {set stage 0} {$stage < $count} {incr stage} {
+                insert_buffer -net $net -buffer_cell [lindex $clock_buffers 1] \
+                    -load_pins [get_pins -of_objects $net -filter direction==input] -location $location \
+                    -buffer_name clock_eco_delay_${round}_${delayed}_$stage -net_name clock_eco_delay_net_${round}_${delayed}_$stage
+                incr delay_buffers
+            }
+            incr delayed
+        }
+        foreach {name lead} [early_srams] {
+            set buffer [$block findInst $name]
+            set count [expr {max(1, min($eco_leaf_stages, round(($lead - $eco_sram_lead) / $eco_leaf_step)))}]
+            for {set stage 0} {$stage < $count} {incr stage} {
+                set input [[$buffer findITerm A] getNet]
+                insert_buffer -net [get_nets [$input getName]] -buffer_cell [lindex $clock_buffers 1] \
+                    -load_pins [get_pins $name/A] -location [lmap value [$buffer getLocation] {dbu $value}] \
+                    -buffer_name clock_eco_sram_delay_${round}_${name}_$stage -net_name clock_eco_sram_delay_net_${round}_${name}_$stage
+                incr delay_buffers
+            }
+            puts [format "eco: %s led its earliest read register by %.3f ns, %d buffers more" $name $lead $count]
+        }
+        puts "eco: round $round, $delayed early leaves delayed, $delay_buffers delay buffers"
+    }
+
     # Stop at a round whose repair fails, and keep the best round saved before it. The top's repair stopped in a
     # third round with RSZ-0074 on a net that no earlier round had touched.
     unset_case_analysis [get_ports test_mode]

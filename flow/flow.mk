@@ -15,7 +15,8 @@ FLOW_RTL = $(sort $(wildcard rtl/*.sv))
 FLOW_STAGE = flow/run_stage.sh
 PART_INPUTS = flow/psr_part/settings.tcl flow/psr_part.sdc $(GRADE_FILES)
 TOP_INPUTS = flow/psr_top/settings.tcl flow/psr_top.sdc $(GRADE_FILES) build/psr_part/psr_part.lef \
-	build/psr_part/psr_part_slow_1p08V_125C_eol.lib build/psr_part/psr_part_fast_1p32V_m40C_eol.lib
+	build/psr_part/psr_part_slow_1p08V_125C_eol.lib build/psr_part/psr_part_fast_1p32V_m40C_eol.lib \
+	build/psr_part/clock_late_end.tcl
 
 .PHONY: grade synth-part place-part route-part final-part abstract-part synth-top place-top route-top final-top backend \
 	trunk-report trunk-report-bad ci-flow check-floorplan check-floorplan-bad

@@ -17,4 +17,11 @@ set eco_hold_margin 0.1
 set eco_clock_pin_slew 0.19
 
 # Rounds of repair, reroute and extraction at most
-set eco_rounds 3
+set eco_rounds 4
+
+# Leaves of the router clock more than this before the arrival that 98% of the registers reach, on the extracted
+# wires, get delay buffers at their driver, at most eco_leaf_stages in a round, each counted as eco_leaf_step.
+# A sg13g2_buf_4 in front of a leaf gave 0.13 to 0.17 ns at the aged slow corner in run part_trial_3.
+set eco_leaf_window 0.2
+set eco_leaf_step 0.13
+set eco_leaf_stages 3

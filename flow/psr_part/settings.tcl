@@ -68,6 +68,11 @@ set other_clock_ports {}
 set trunk_layer Metal5
 set trunk_cell sg13g2_buf_16
 set trunk_taps 6
+# One buffer between the clock pin and the trunk's root delays the whole tree, so that the partition's registers
+# meet the top's. On the routed wires of runs part_trial_4 and top_final_10, 98% of the partition's registers were
+# clocked 0.26 ns before 98% of the top's, and about 0.13 ns of that came from the top tree stage's delay toward
+# the partitions, which it no longer adds.
+set root_delay_stages 1
 set trunk_offset 0.0
 set trunk_split 0
 set trunk_min_segment 5.0
@@ -83,6 +88,11 @@ set sram_clock_reach 15.0
 set sram_clock_lead 0.15
 set sram_clock_stages 12
 set hold_margin 0.03
+# The rows below the upper trace bank get a tap of their own on the trunk line above the open column beside it,
+# and a tree buffer across an SRAM from its driver hangs on the nearest tap that does not cross it
+# (flow/cts.tcl)
+set sram_region_taps 1
+set crossing_branches_to_taps 1
 set leaf_balance_rounds 6
 set leaf_balance_window 0.3
 

@@ -22,3 +22,19 @@ set eco_hold_margin 0.1
 
 # Rounds of repair, reroute and extraction at most
 set eco_rounds 3
+
+# Leaves of the router clock more than this before the later of the top's late end and each partition's, on the
+# extracted wires, get delay buffers at their driver, at most eco_leaf_stages in a round, each counted as
+# eco_leaf_step. A partition's late end is the arrival at its clock pin and the arrival that 98% of its registers
+# reach after the pin, which the partition's final stage writes. A sg13g2_buf_4 in front of a leaf gave 0.13 to
+# 0.17 ns at the aged slow corner in run part_trial_3.
+set eco_leaf_window 0.2
+set eco_leaf_step 0.13
+set eco_leaf_stages 3
+foreach block $blocks {
+    source build/$block/clock_late_end.tcl
+}
+# The ECO delays an SRAM clock that leads its earliest read register by more than this and a delay buffer. The
+# tree stage leads by 0.3 ns, since its estimate put the inbound map's clock 0.18 ns late once routed (run
+# top_final_5); on the extracted wires the ECO can come closer.
+set eco_sram_clock_lead 0.15

@@ -95,10 +95,13 @@ set sram_clock_reach 15.0
 # register once routed (run top_final_5).
 set sram_clock_lead 0.3
 set sram_clock_stages 12
-set balance_stages 10
+# The tree stage leaves the top's registers where the leaf balance puts them. Its placement estimate read the
+# TopMetal1 legs 0.43 ns slower than the routed wires did (0.62 ns at the partitions' clock pins in run
+# top_final_10), and its delay of the top's registers toward the partitions' made them 0.24 ns later than the
+# partitions' on the routed wires. The ECO aims the top's registers at the partitions' instead, on the extracted
+# wires (flow/eco.tcl, eco_leaf_window in flow/psr_top/eco.tcl).
+set balance_stages 0
 set balance_tolerance 0.05
-# Partition clock latency: the mean register clock arrival from its clock pin in run part_final_6
-set block_clock_latency 1.607
 set hold_margin 0.03
 set leaf_balance_rounds 6
 set leaf_balance_window 0.3
