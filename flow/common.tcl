@@ -133,3 +133,22 @@ proc split_sram_crossings {types prefix} {
     }
     return $split
 }
+
+# The loads of a clock net that end there, as timing pins: every input except those of a buffer, inverter or clock
+# gate that passes the clock on to further loads. A delay buffer in front of a leaf takes these, so that a register
+# that hangs on an inner net of the tree does not take the branches beside it behind the buffer.
+proc leaf_loads {net} {
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter direction==input] {
+        set cell [get_cells -of_objects $pin]
+        set passes 0
+        if {[regexp {^sg13g2_(buf|inv|[a-z]*lgcp)_} [get_property $cell ref_name]]} {
+            foreach output [get_pins -quiet -of_objects $cell -filter direction==output] {
+                set next [get_nets -quiet -of_objects $output]
+                if {$next ne "" && [llength [get_pins -quiet -of_objects $next -filter direction==input]]} { set passes 1 }
+            }
+        }
+        if {!$passes} { lappend loads $pin }
+    }
+    return $loads
+}

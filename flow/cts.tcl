@@ -464,8 +464,8 @@ foreach net [lsort -dictionary [lmap net [$block getNets] {expr {[$net getSigTyp
                 -location $location -buffer_name clock_side_$index -net_name clock_side_net_$index
             # The far side's buffer climbs one level more where that net has room, since the detour through the
             # column costs about a buffer's delay: fed from the driver's input, the decay stage's registers beyond the
-            # bank still came 0.14 ns after the arrival that 98% of the registers reach, in the tree stage of run
-            # part_trial_1
+            # bank still came 0.2 ns after the arrival that 98% of the registers reach, in the tree stage of run
+            # part_trial_2
             set feed_net $parent
             if {$side eq $far_side && $parent ne ""} {
                 set upper [$parent getFirstOutput]
@@ -562,7 +562,8 @@ set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
 # Delay every early leaf toward the late end of its clock's register arrivals, one buffer a round, until every
-# leaf lies within leaf_balance_window of the arrival that 98% of the registers reach. The tree builder balances
+# leaf lies within leaf_balance_window of the arrival that 98% of the registers reach. The buffer takes only the
+# loads that end on the leaf (leaf_loads). The tree builder balances
 # gated against free branches coarsely, the skew limit spans both levels, and sign-off holds the port registers
 # within 0.5 ns of the mean.
 set corner [lindex $psr_corners 0]
@@ -590,7 +591,7 @@ foreach clock_name [concat $clock_port $other_clock_ports] {
             set driver [get_pins -of_objects $net -filter direction==output]
             if {$driver eq ""} continue
             set location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] {dbu $value}]
-            insert_buffer -net $net -buffer_cell [lindex $clock_buffers 1] -load_pins [get_pins -of_objects $net -filter direction==input] \
+            insert_buffer -net $net -buffer_cell [lindex $clock_buffers 1] -load_pins [leaf_loads $net] \
                 -location $location -buffer_name clock_leaf_delay_${clock_name}_${round}_$delayed \
                 -net_name clock_leaf_delay_net_${clock_name}_${round}_$delayed
             incr delayed

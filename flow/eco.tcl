@@ -73,7 +73,8 @@ proc leaf_arrivals {} {
         set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
         if {![dict exists $arrivals $clock_port $corner]} continue
         set time [sta::time_sta_ui [dict get $arrivals $clock_port $corner]]
-        dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $time
+        set name [get_full_name [get_nets -of_objects $pin]]
+        dict lappend leaves $name $time
         lappend times $time
     }
     set times [lsort -real $times]
@@ -231,16 +232,21 @@ for {set round 1} {$round <= $eco_rounds && [total $best_counts]} {incr round} {
     set delayed 0
     set delay_buffers 0
     if {[info exists eco_leaf_window]} {
+        # Only the loads that end on the leaf go behind the chain: a register that hangs on an inner net of the tree
+        # shares it with tree buffers, whose branches would be delayed with it
         foreach {name gap} [early_leaves] {
             set net [get_nets $name]
             set driver [get_pins -quiet -of_objects $net -filter direction==output]
             if {$driver eq ""} continue
             set count [expr {max(1, min($eco_leaf_stages, round(($gap - $eco_leaf_window / 2) / $eco_leaf_step)))}]
             set location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] {dbu $value}]
+            set loads [leaf_loads $net]
             for {set stage 0} {$stage < $count} {incr stage} {
-                insert_buffer -net $net -buffer_cell [lindex $clock_buffers 1] \
-                    -load_pins [get_pins -of_objects $net -filter direction==input] -location $location \
+                insert_buffer -net $net -buffer_cell [lindex $clock_buffers 1] -load_pins $loads -location $location \
                     -buffer_name clock_eco_delay_${round}_${delayed}_$stage -net_name clock_eco_delay_net_${round}_${delayed}_$stage
+                # The next buffer goes in front of this one, which now drives the registers
+                set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter direction==output]]
+                set loads [get_pins -of_objects $buffer -filter direction==input]
                 incr delay_buffers
             }
             incr delayed
