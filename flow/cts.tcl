@@ -652,23 +652,13 @@ catch {report_clock_latency -include_internal_latency}
 puts [format "cts: before repair WNS %.3f ns, TNS %.3f ns, hold %.3f ns" \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 
-# Delay the top's own registers to meet the partitions' registers, which the legs reach first and which add the
-# partition's internal clock latency. One buffer at a time goes in after every tap, since its delay depends on the load.
+# Delay all the level's own registers by tap_delay_stages buffers, one after every tap, to meet the registers of
+# the partitions, which the legs reach first and which add the partition's own clock latency. This stage's
+# placement estimate read the top's TopMetal1 legs 0.43 ns slower than the routed wires did (run top_final_10), so
+# the count comes from the routed wires, and the ECO then aims the level's registers at the partitions' late end
+# on the extracted wires.
 set corner [lindex $psr_corners 0]
-for {set stage 0} {[llength $leg_nets] && $stage < $balance_stages} {incr stage} {
-    set top_mean [mean_clock_arrival $clock_port $corner]
-    set leg_times {}
-    foreach net $leg_nets {
-        foreach iterm [$net getITerms] {
-            if {![[[$iterm getInst] getMaster] isBlock]} continue
-            set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock_port $corner]
-            lappend leg_times [sta::time_sta_ui $arrival]
-        }
-    }
-    set block_mean [expr {[tcl::mathop::+ {*}$leg_times] / [llength $leg_times] + $block_clock_latency}]
-    puts [format "cts: top registers at %.3f ns, partition registers at %.3f ns" $top_mean $block_mean]
-    if {$block_mean - $top_mean < $balance_tolerance} break
+for {set stage 0} {[info exists tap_delay_stages] && $stage < $tap_delay_stages} {incr stage} {
     foreach tap $taps {
         set net [lindex $tap 1]
         set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
@@ -678,6 +668,8 @@ for {set stage 0} {[llength $leg_nets] && $stage < $balance_stages} {incr stage}
             -location [lmap value [[$driver getInst] getLocation] {dbu $value}] -buffer_name $name -net_name ${name}_net
     }
     estimate_parasitics -placement
+    puts [format "cts: %s registers at %.3f ns with %d buffers behind every tap" $clock_port \
+        [mean_clock_arrival $clock_port $corner] [expr {$stage + 1}]]
 }
 
 # The level's own tree steps, where it has them

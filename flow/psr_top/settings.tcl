@@ -95,12 +95,14 @@ set sram_clock_reach 15.0
 # register once routed (run top_final_5).
 set sram_clock_lead 0.3
 set sram_clock_stages 12
-# The tree stage leaves the top's registers where the leaf balance puts them. Its placement estimate read the
-# TopMetal1 legs 0.43 ns slower than the routed wires did (0.62 ns at the partitions' clock pins in run
-# top_final_10), and its delay of the top's registers toward the partitions' made them 0.24 ns later than the
-# partitions' on the routed wires. The ECO aims the top's registers at the partitions' instead, on the extracted
-# wires (flow/eco.tcl, eco_leaf_window in flow/psr_top/eco.tcl).
-set balance_stages 0
+# One buffer behind every trunk tap delays all the top's registers to meet the partitions'. The tree stage's own
+# comparison of the two read the TopMetal1 legs 0.43 ns slower than the routed wires did (0.62 ns at the
+# partitions' clock pins in run top_final_10), and its delay made the top's registers 0.24 ns later than the
+# partitions' on the routed wires there. Without any delay, 98% of the top's registers were clocked by 2.309 ns on
+# the routed wires of run top_final_11, 0.18 ns before the partitions' late end (0.64 ns at the pins and 1.85 ns
+# after them, run part_final_11); one buffer gave 0.13 ns in the tree stage of run top_final_10. The ECO then
+# aims the top's registers at the partitions' late end on the extracted wires (flow/psr_top/eco.tcl).
+set tap_delay_stages 1
 set balance_tolerance 0.05
 set hold_margin 0.03
 set leaf_balance_rounds 6
