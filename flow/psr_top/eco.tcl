@@ -20,8 +20,10 @@ set eco_clock_pin_slew 0.19
 # Hold margin of the routed repair. A margin of 0.05 ns left -0.011 ns at sign-off's fast aged corner.
 set eco_hold_margin 0.1
 
-# Rounds of repair, reroute and extraction at most
-set eco_rounds 3
+# Rounds of repair, reroute and extraction at most. With the leaves delayed in the first rounds, a trial of this
+# ECO on the partition of run part_final_10 (top_trial_1) still had five pins of one net over the slew limit after
+# its third round, which a further round's repair takes up.
+set eco_rounds 5
 
 # Leaves of the router clock more than this before the later of the top's late end and each partition's, on the
 # extracted wires, get delay buffers at their driver, at most eco_leaf_stages in a round, each counted as
