@@ -2,7 +2,8 @@
 
 set clock_tree_built 1
 source flow/common.tcl
-load_stage $build/6_eco.odb
+# The routed ECO's database, or the trim stage's where the level has one
+load_stage $build/[expr {[info exists ::env(PSR_FINAL_SOURCE)] ? $::env(PSR_FINAL_SOURCE) : "6_eco"}].odb
 set_layer_rc -layer TopMetal1 -resistance 1.28E-05 -capacitance 1.10E-04
 set_false_path -setup -from [get_ports scan_en]
 

@@ -90,11 +90,13 @@ route-top: place-top
 	@$(FLOW_STAGE) psr_top 5_cts flow/cts.tcl build/psr_top/4_place.odb flow/psr_top/tree.tcl $(TOP_INPUTS)
 	@$(FLOW_STAGE) psr_top 6_route flow/route.tcl build/psr_top/5_cts.odb $(TOP_INPUTS)
 
-# Top ECO on the routed wires, then its database, netlist and GDS with the partition's layout merged
+# Top ECO on the routed wires and its setup trim, then its database, netlist and GDS with the partition's layout
+# merged
 final-top: route-top
 	@$(MAKE) --no-print-directory build/psr_top/6_route_max.spef
 	@$(FLOW_STAGE) psr_top 6_eco flow/eco.tcl build/psr_top/6_route.odb build/psr_top/6_route_max.spef build/psr_top/6_route_min.spef flow/psr_top/eco.tcl $(TOP_INPUTS)
-	@$(FLOW_STAGE) psr_top 6_final flow/finish.tcl build/psr_top/6_eco.odb $(TOP_INPUTS)
+	@$(FLOW_STAGE) psr_top 6_trim flow/trim.tcl build/psr_top/6_eco.odb build/psr_top/6_eco_max.spef build/psr_top/6_eco_min.spef flow/psr_top/eco.tcl $(TOP_INPUTS)
+	@PSR_FINAL_SOURCE=6_trim $(FLOW_STAGE) psr_top 6_final flow/finish.tcl build/psr_top/6_trim.odb $(TOP_INPUTS)
 	@flow/gds.sh psr_top $(TOP_SRAM_VIEWS) $(PART_SRAM_VIEWS) build/psr_part/psr_part.lef build/psr_part/6_final.gds
 	@flow/image.sh psr_top 6_final $(FLOW_SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef build/psr_part/psr_part.lef
 

@@ -40,3 +40,7 @@ foreach block $blocks {
 # tree stage leads by 0.3 ns, since its estimate put the inbound map's clock 0.18 ns late once routed (run
 # top_final_5); on the extracted wires the ECO can come closer.
 set eco_sram_clock_lead 0.15
+
+# End points within this of a setup miss on the ECO's wires get their hold delay cells shortened in the trim stage
+# (flow/trim.tcl). The ECO read the worst chip-link input path 0.07 ns better than sign-off in run top_final_12.
+set trim_setup_margin 0.1
