@@ -9,13 +9,16 @@ AHB-Lite bridge and four copies of the hardened partition ``psr_part``, which is
 behaviour is given in the Pelister-SR specification, and its ports, word
 formats and registers in the Pelister-SR interface.
 
-Every figure in these notes names the run that made it. The clocks, timing
-across the levels, supplies and IR drop come from runs ``part_final_8`` and
-``top_final_8``, whose sign-off runs both end in SIGNOFF PASS. Figures that
-still name ``part_final_5`` or ``top_final_4`` (the pin positions, the supply
-straps and some estimated figures) were not measured again on the later runs;
-the floorplan, pins and grid did not change between them. The clock skew
-across both levels is open and stands with its cause in ``signoff/pending``.
+Every figure in these notes names the run that made it. The clocks come from
+runs ``part_final_11`` and ``top_final_12``, whose sign-off runs both end in
+SIGNOFF PASS, and the clock skew across both levels meets its limit there.
+The timing across the levels, port budgets, supplies, IR drop and power
+still give the figures of runs ``part_final_8`` and ``top_final_8`` where
+they name them; those sections were not measured again on the later runs,
+whose own checks and sign-off pass (see the README). Figures that still name
+``part_final_5`` or ``top_final_4`` (the pin positions, the supply straps and
+some estimated figures) were not measured again either; the floorplan, pins
+and grid did not change between these runs.
 
 Views
 -----
@@ -317,8 +320,8 @@ The router clock shares its root with the clusters. Its insertion delay to any
 sink is at most 5.1 ns, so you can balance the clusters to it. The clock-tree
 check (``make clock-tree``) measures all sinks of ``clk_router`` across both
 levels at ``slow_1p08V_125C_eol`` in mode ``func``, on the sign-off netlists and
-parasitics of runs ``part_final_8`` and ``top_final_8``. The arrivals are in ns
-from the ``clk_router`` port.
+parasitics of runs ``part_final_11`` and ``top_final_12``. The arrivals are in
+ns from the ``clk_router`` port.
 
 .. list-table::
    :header-rows: 1
@@ -328,40 +331,48 @@ from the ``clk_router`` port.
      - Clock gates
      - SRAM clock pins
    * - Top
-     - 4,928 at 1.970 to 2.742
-     - 146 at 1.535 to 1.986
-     - 4 at 1.605 to 2.209
+     - 4,928 at 2.309 to 2.575
+     - 146 at 1.577 to 1.895
+     - 4 at 2.217 to 2.316
    * - ``u_part0``
-     - 1,503 at 2.037 to 2.836
-     - 56 at 1.185 to 2.135
-     - 12 at 1.867 to 2.256
+     - 1,503 at 2.264 to 2.579
+     - 56 at 1.268 to 1.820
+     - 12 at 2.109 to 2.250
    * - ``u_part1``
-     - 1,503 at 2.086 to 2.884
-     - 56 at 1.234 to 2.184
-     - 12 at 1.916 to 2.304
+     - 1,503 at 2.313 to 2.628
+     - 56 at 1.317 to 1.869
+     - 12 at 2.158 to 2.299
    * - ``u_part2``
-     - 1,503 at 2.037 to 2.835
-     - 56 at 1.185 to 2.135
-     - 12 at 1.867 to 2.256
+     - 1,503 at 2.263 to 2.579
+     - 56 at 1.268 to 1.819
+     - 12 at 2.109 to 2.249
    * - ``u_part3``
-     - 1,503 at 2.073 to 2.871
-     - 56 at 1.220 to 2.171
-     - 12 at 1.903 to 2.291
+     - 1,503 at 2.299 to 2.614
+     - 56 at 1.303 to 1.855
+     - 12 at 2.144 to 2.285
 
-The largest insertion delay is 2.884 ns, at
-``u_part1/u_trace.decayed_sum[2]``, against 5.1 ns. The worst transition on
-the tree is 0.334 ns, against 0.5 ns. Each SRAM clock pin whose read data is
-captured arrives at least 0.182 ns before the earliest register that captures
-it (runs ``part_final_8`` and ``top_final_8``). Eight antenna diodes on the
-partitions' clock nets are listed apart; they take no clock.
+The largest insertion delay is 2.628 ns, at
+``u_part1/u_trace.decayed_carry[10]``, against 5.1 ns. The worst transition on
+the tree is 0.306 ns, against 0.5 ns. Each SRAM clock pin whose read data is
+captured arrives at least 0.077 ns before the earliest register that captures
+it; the inbound map is the closest (runs ``part_final_11`` and
+``top_final_12``). Four antenna diodes on the partitions' clock nets are
+listed apart; they take no clock.
 
-The top sees the partition's clock latency as the mean arrival of the
-partition's registers after its clock pin. The top's settings carry it as
-``block_clock_latency`` (1.607 ns), the partition's mean at
-``slow_1p08V_125C_eol`` in run ``part_final_6``; in run ``part_final_8`` the
-mean is 1.620 ns, 13 ps later. The top's tree delays the
-top's registers until they meet the legs' arrival plus that latency. The
-mean register arrivals at each corner, from the sign-off of each run, are:
+Each level's tree stage balances its leaves on placement estimates, and its
+routed ECO delays every leaf that comes more than 0.2 ns before the level's
+late end on the extracted wires, together with each SRAM clock that leads its
+earliest read register by more than 0.15 ns and a delay buffer. The
+partition's final stage writes the arrival that 98% of its registers reach
+after its clock pin (``build/psr_part/clock_late_end.tcl``, 1.709 ns in run
+``part_final_11``, the mean of early and late arrival at
+``slow_1p08V_125C_eol``). The top's late end is the later of its own and each
+partition's, which is the leg's arrival at that partition's clock pin plus
+that figure. The partition has one buffer between its clock pin and its
+trunk's root, and the top one buffer behind every trunk tap, so that the two
+levels' registers meet before the ECO. If you rebuild the partition, the top
+takes its new figure. The mean register arrivals at each corner, from the
+sign-off of each run, are:
 
 .. list-table::
    :header-rows: 1
@@ -371,24 +382,24 @@ mean register arrivals at each corner, from the sign-off of each run, are:
      - Top, ``clk_fabric`` (ns)
      - Partition, from its pin (ns)
    * - ``slow_1p08V_125C``
-     - 2.283
-     - 2.216
-     - 1.591
+     - 2.186
+     - 2.097
+     - 1.580
    * - ``slow_1p08V_125C_eol``
-     - 2.326
-     - 2.260
-     - 1.620
+     - 2.227
+     - 2.138
+     - 1.608
    * - ``typ_1p20V_25C``
-     - 1.448
-     - 1.390
-     - 1.042
+     - 1.388
+     - 1.314
+     - 1.037
    * - ``fast_1p32V_m40C``
-     - 0.984
-     - 0.943
-     - 0.729
+     - 0.944
+     - 0.890
+     - 0.728
    * - ``fast_1p32V_m40C_eol``
-     - 1.002
-     - 0.961
+     - 0.960
+     - 0.907
      - 0.740
 
 .. list-table::
@@ -399,30 +410,31 @@ mean register arrivals at each corner, from the sign-off of each run, are:
      - Limit
      - Run
    * - Across both levels, registers and SRAM clock pins
-     - 1.279 ns (1.605 to 2.884 ns)
+     - 0.519 ns (2.109 to 2.628 ns)
      - 0.7 ns
-     - ``clock-tree`` on ``part_final_8`` and ``top_final_8``
+     - ``clock-tree`` on ``part_final_11`` and ``top_final_12``
    * - Across both levels, registers alone
-     - 0.914 ns (1.970 to 2.884 ns)
+     - 0.365 ns (2.263 to 2.628 ns)
      - 0.7 ns
-     - ``clock-tree`` on ``part_final_8`` and ``top_final_8``
+     - ``clock-tree`` on ``part_final_11`` and ``top_final_12``
    * - Top registers, within the top
-     - 0.709 ns
+     - 0.266 ns
      - None
-     - Sign-off of ``top_final_8``
-   * - Partition registers, within the partition
-     - 0.744 ns
+     - ``clock-tree`` on ``top_final_12``
+   * - Partition registers, within each copy
+     - 0.315 ns
      - None
-     - Sign-off of ``part_final_8``
+     - ``clock-tree`` on ``part_final_11``
 
-The skew across the levels is over its limit and open. The earliest sink is
-the inbound map's clock pin (1.605 ns), which the top's tree sets 0.3 ns
-ahead of its earliest read register, so that an SRAM clock never comes after
-the registers that capture its read data. Among the registers, each
-partition's span 0.80 ns, its latest the decay stage's registers, and the
-top's earliest are the chip-link registers on a trunk tap. No branch is
-clocked late on purpose any more: the decay stage closes with a balanced
-clock (Pelister-SR specification, section Trace pipeline).
+The skew across the levels meets its limit with 0.181 ns to spare. The
+earliest sink is the clock pin of trace bank 1 in ``u_part2``, which leads
+its earliest read register as every SRAM clock does; the latest are two of
+the decay stage's carry registers in ``u_part1``, which the partition's ECO
+put behind a buffer of their own for clock pin slew. No branch is clocked
+late on purpose: the decay stage closes with a balanced clock (Pelister-SR
+specification, section Trace pipeline). If you rebuild either level, run the
+clock-tree check again; the skew is not a sign-off check of either level
+alone.
 
 In mode ``shift`` both clock ports carry ``clk_scan`` (40 ns). The constraints
 give both ports one clock edge, so bring the scan clock to ``clk_router`` and
@@ -798,16 +810,15 @@ read them as such.
      - The kit's nominal extraction rules, with capacitance scaled by 1.12
        for maximum RC and 0.88 for minimum RC
      - ``part_final_8``, ``top_final_8``
-   * - ``block_clock_latency``, 1.607 ns
-     - The partition's mean at ``slow_1p08V_125C_eol`` only, from run
-       ``part_final_6``; ``part_final_8`` measures 1.620 ns. The top's tree
-       is balanced to it at that corner.
-     - ``part_final_6``, ``part_final_8``
-   * - Top and partition registers at 2.694 and 2.660 ns at the clock tree
-       stage
-     - Placement parasitics. The sign-off measures the top's mean at
-       2.326 ns.
-     - ``top_final_8``
+   * - The partition's late end, 1.709 ns after its clock pin
+     - ``slow_1p08V_125C_eol`` only, the mean of early and late arrival on
+       the flow's own extraction. The top's ECO aims its registers at it at
+       that corner.
+     - ``part_final_11``
+   * - One buffer behind every top trunk tap
+     - The routed wires of ``top_final_11``, where the top's registers
+       reached their late end 0.18 ns before the partitions'
+     - ``top_final_11``
    * - Partition cluster budget of 4.0 ns
      - An allowance of 0.6 ns for the top's wiring, which the top's sign-off
        and the flat check then verify

@@ -625,8 +625,8 @@ was the report of run ``part_final_5``, in which the decay stage met setup only
 with its registers clocked about 1.0 ns late, which put the skew across both
 levels over its limit. The RTL is frozen again at that commit. After the
 freeze, an RTL change needs a reason from a report, a review finding or a
-failing test, and its commit gives that reason. The misses that remain at sign-off are physical and
-are listed with their causes in ``signoff/pending``.
+failing test, and its commit gives that reason. A miss that remains at sign-off is listed with its
+cause in ``signoff/pending``; none remains after runs ``part_final_11`` and ``top_final_12``.
 
 Model checking
 --------------

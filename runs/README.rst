@@ -320,10 +320,111 @@ the figure.
      - 0
      - 4,483,526 (87.3%)
      - 2026-12-23
+   * - ``part_final_10`` (:doc:`part_final_11`)
+     - psr_part
+     - ECO and final stage, the flow of ``part_final_8`` rebuilt (flow's figures)
+     - 0.095
+     - 0.000
+     - 0.100
+     - -
+     - 0
+     - -
+     - 2026-12-24
+   * - ``part_trial_1`` (:doc:`part_final_11`)
+     - psr_part
+     - clock tree stage (separate build folder)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2026-12-24
+   * - ``part_trial_2`` (:doc:`part_final_11`)
+     - psr_part
+     - routing (separate build folder, flow's figures)
+     - 0.043
+     - 0.000
+     - -0.258
+     - -
+     - -
+     - -
+     - 2026-12-24
+   * - ``part_trial_3`` (:doc:`part_final_11`)
+     - psr_part
+     - routing (separate build folder, flow's figures)
+     - 0.069
+     - 0.000
+     - -0.255
+     - -
+     - -
+     - -
+     - 2026-12-24
+   * - ``part_trial_4`` (:doc:`part_final_11`)
+     - psr_part
+     - final stage (separate build folder, flow's figures)
+     - 0.097
+     - 0.000
+     - 0.239
+     - -
+     - 0
+     - -
+     - 2026-12-24
+   * - ``part_final_11`` (:doc:`part_final_11`)
+     - psr_part
+     - sign-off, PASS
+     - 0.087
+     - 0.000
+     - 0.100
+     - 0
+     - 0
+     - 568,433 (61%)
+     - 2026-12-24
+   * - ``top_final_10`` (:doc:`top_final_12`)
+     - psr_top
+     - routing, stopped in the ECO (flow's figures)
+     - -0.602
+     - -3.363
+     - -0.652
+     - -
+     - -
+     - -
+     - 2026-12-24
+   * - ``top_trial_1`` (:doc:`top_final_12`)
+     - psr_top
+     - ECO on ``part_final_10``'s partition, five pins over the slew limit left (separate build folder, flow's figures)
+     - 0.040
+     - 0.000
+     - 0.100
+     - -
+     - 0
+     - -
+     - 2026-12-24
+   * - ``top_final_11`` (:doc:`top_final_12`)
+     - psr_top
+     - routing, stopped in the ECO (flow's figures)
+     - -0.256
+     - -0.512
+     - -0.387
+     - -
+     - -
+     - -
+     - 2026-12-24
+   * - ``top_final_12`` (:doc:`top_final_12`)
+     - psr_top
+     - sign-off, PASS, after the trim stage
+     - 0.153
+     - 0.000
+     - 0.092
+     - 0
+     - 0
+     - 4,469,147 (87%)
+     - 2026-12-24
 
-``part_final_1`` to ``part_final_9``, ``top_final_2``, ``top_final_4`` and later top runs
-give sign-off's figures (extracted, maximum RC), hold at the worst corner
-and mode. The flow's own extraction of
+``part_final_1`` to ``part_final_9``, ``part_final_11``, ``top_final_2``,
+``top_final_4`` and the later top runs that reached sign-off give sign-off's
+figures (extracted, maximum RC), hold at the worst corner and mode. Rows
+marked flow's figures give the flow's last report of that run. The flow's own extraction of
 ``part_final_1`` read a WNS of 0.512 ns and a hold of -0.614 ns, because it
 wrote the SPEF without reading it back. ``top_final_1`` gives the flow's
 figures after its ECO, on the partition's abstract views, which are

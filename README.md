@@ -10,25 +10,19 @@ placed four times in the top `psr_top`, with 18 SRAMs in all.
 
 <img src="runs/psr_part.png" width="240" alt="Routed psr_part">
 
-**Status: both levels give SIGNOFF PASS; the clock skew across both levels
-is still open, so the design is not handed off as closed.** The partition
-`psr_part` gave SIGNOFF PASS in run `part_final_8` (commit 112d2e0; rebuilt
-from commit 0114f6e with identical databases and views, its GDS differing
-only in the stream's dates), and the top `psr_top`
-gave SIGNOFF PASS in run `top_final_8` (commit d93a9af) on that partition's
-report. The figures below come from those two runs and from the project's
-own checks on their data (commit 3526f7a). Of the own checks, flat timing,
-scan shift, the reset simulation on the RTL and the final netlists, grid
-current, the trunk report, the floorplan targets and the grade check pass;
-the clock-tree check fails on skew alone (1.279 ns against 0.7 ns), which
-stands in `signoff/pending`. Release 1.0 (runs `part_final_7`,
-`top_final_5`, commit a489a28) predates these runs. Release 1.1 is one
-clean run of `make -j2 signoff CORES=6` and `make handoff` from commit
-15dbb72 (runs `part_final_9` and `top_final_9`): both levels give SIGNOFF
-PASS, their databases match those of `part_final_8` and `top_final_8` by
-checksum, and the own checks give the same verdicts; see Pelister-SR
-release 1.1 in `doc/`. `signoff run --release` on that data gives SIGNOFF
-PASS on both levels.
+**Status: both levels give SIGNOFF PASS, and the project's own checks pass
+on the same data, the clock skew across both levels included.** The partition
+`psr_part` gave SIGNOFF PASS in run `part_final_11` (flow commits d146788
+and ed1b31e), and the top `psr_top` gave SIGNOFF PASS in run `top_final_12`
+(flow commits 91f328a, c4b0e0f and 93e1d93) on that partition's report. The
+figures below come from those two runs and from the project's own checks on
+their data (commit 93e1d93). Flat timing, scan shift, the reset
+simulation on the RTL and the final netlists, grid current, the clock-tree
+check (skew 0.519 ns against 0.7 ns), the trunk report, the floorplan
+targets and the grade check pass. Release 1.1 (runs `part_final_9` and
+`top_final_9`, commit 15dbb72) predates these runs and left the skew
+across the levels open at 1.279 ns; see Pelister-SR release 1.1 in `doc/`.
+No clean-clone rebuild of the new runs has been made.
 
 <img src="runs/psr_top.png" width="240" alt="Routed psr_top">
 
@@ -36,28 +30,28 @@ PASS on both levels.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at `slow_1p08V_125C_eol`, partition / top | slack >= 0 at 8.5 ns | +0.095 / +0.039 ns | sign-off of `part_final_8`, `top_final_8` |
-| Hold, every corner and mode, partition / top | slack >= 0 | +0.091 / +0.096 ns | sign-off of `part_final_8`, `top_final_8` |
-| Flat timing across the levels, every corner and mode | slack >= 0 | +0.095 ns setup, +0.096 ns hold at the worst corners, in both modes | `flat-timing` on the sign-off data of both runs |
+| Setup at `slow_1p08V_125C_eol`, partition / top | slack >= 0 at 8.5 ns | +0.087 / +0.153 ns | sign-off of `part_final_11`, `top_final_12` |
+| Hold, every corner and mode, partition / top | slack >= 0 | +0.100 / +0.092 ns | sign-off of `part_final_11`, `top_final_12` |
+| Flat timing across the levels, every corner and mode | slack >= 0 | +0.087 ns setup, +0.083 ns hold at the worst corners, in both modes | `flat-timing` on the sign-off data of both runs |
 | Forward events accepted per 1,000 cycles | >= 1000 | 1000 | bench `workload` |
 | Trace updates per 1,000 cycles | >= 2000 | 2000 | bench `workload` |
 | Forward latency | <= 10 cycles | 8 | bench `latency` |
 | Reverse spike to first write-back | <= 13 cycles | 12 | bench `latency` |
-| Clock insertion, any sink, across both levels | <= 5.1 ns | 2.884 ns | `clock-tree` on both runs |
-| Clock transition, any clock pin, across both levels | <= 0.5 ns | 0.334 ns | `clock-tree` on both runs |
-| Clock skew across both levels, registers and SRAM clock pins | <= 0.7 ns | 1.279 ns, open: SRAM clocks lead their read registers by design, and the registers alone span 0.914 ns | `clock-tree` on both runs |
-| SRAM clock ahead of its read registers | lead >= 0 | 0.182 ns at the worst SRAM | `clock-tree` on both runs |
-| Port register skew, partition / top | <= 0.5 ns | 0.428 / 0.4995 ns | sign-off of `part_final_8`, `top_final_8` |
-| Clock pin slew at typical, partition / top | <= 150 ps | 126.3 / 80.3 ps | sign-off of `part_final_8`, `top_final_8` |
-| Max transition, data, and SRAM pin limits | <= 1.0 ns; SRAM pins at their own limits | met on both levels; worst top pin 0.948 ns | sign-off of `part_final_8`, `top_final_8` |
-| Static IR drop, partition / top | <= 1.5% each | 0.091% / 0.411% | sign-off of `part_final_8`, `top_final_8` |
-| Grid current density | within the kit's DC limits | worst segment at 39.7% of its limit (top VSS Metal1, 0.397 mA/um) | `grid-current` |
-| Partition utilization at floorplan | 54% | 54.2% | `check-floorplan` on `part_final_8` |
-| Cells, partition / top (synthesis, buffers and ties left out) | planned 16,000 / 12,500, ceiling 32,000 / 25,000 | 7,674 / 13,541 | sign-off of `part_final_8`, `top_final_8` |
-| Die area, partition / top | goals <= 960,000 / 5,220,000 um2 | 947,427 / 5,156,445 um2 | sign-off `goals` |
+| Clock insertion, any sink, across both levels | <= 5.1 ns | 2.628 ns | `clock-tree` on both runs |
+| Clock transition, any clock pin, across both levels | <= 0.5 ns | 0.306 ns | `clock-tree` on both runs |
+| Clock skew across both levels, registers and SRAM clock pins | <= 0.7 ns | 0.519 ns (registers alone 0.365 ns) | `clock-tree` on both runs |
+| SRAM clock ahead of its read registers | lead >= 0 | 0.077 ns at the worst SRAM (the inbound map) | `clock-tree` on both runs |
+| Port register skew, partition / top | <= 0.5 ns | 0.154 / 0.159 ns | sign-off of `part_final_11`, `top_final_12` |
+| Clock pin slew at typical, partition / top | <= 150 ps | 124.7 / 76.8 ps | sign-off of `part_final_11`, `top_final_12` |
+| Max transition, data, and SRAM pin limits | <= 1.0 ns; SRAM pins at their own limits | met on both levels; worst top pin 0.867 ns | sign-off of `part_final_11`, `top_final_12` |
+| Static IR drop, partition / top | <= 1.5% each | 0.095% / 0.264% | sign-off of `part_final_11`, `top_final_12` |
+| Grid current density | within the kit's DC limits | worst segment at 24.8% of its limit (top VSS Metal1, 0.248 mA/um) | `grid-current` |
+| Partition utilization at floorplan | 54% | 54.2% | `check-floorplan` on `part_final_11` |
+| Cells, partition / top (synthesis, buffers and ties left out) | planned 16,000 / 12,500, ceiling 32,000 / 25,000 | 7,674 / 13,541 | sign-off of `part_final_11`, `top_final_12` |
+| Die area, partition / top | goals <= 960,000 / 5,220,000 um2 | 947,430 / 5,156,445 um2 | sign-off `goals` |
 | Top channels | <= 30 um | 20.16 um between the partition rows, read from the placed database; no check measures it | `top_final_5` layout, same floorplan |
 | Clock trunks, partition / top | double width on Metal5 / TopMetal1 | met on both, legs included | `trunk-report` on both runs |
-| DRC, LVS, antennas, router markers | clean | clean on both levels | sign-off of `part_final_8`, `top_final_8` |
+| DRC, LVS, antennas, router markers | clean | clean on both levels | sign-off of `part_final_11`, `top_final_12` |
 | Scan shift through every chain | pattern out after the chain length | 4 partition chains of 376, 376, 376 and 375; 20 top chains (16 through the partitions, and 1643, 1643, 1642 and 100) pass | `scan-shift` |
 | Four-state reset, RTL and final netlists | no control output unknown | pass / pass | `reset-sim`, `reset-sim-netlist` |
 | Coverage, lines and branches | >= 90% | 100% / 99.5% (partition), 100% / 99.3% (top) | sign-off `coverage` |
@@ -72,20 +66,31 @@ mutants; the four-state reset simulation on the RTL and the final netlists;
 scan shift through every chain; sign-off of both levels (SIGNOFF PASS), with
 setup and hold at every corner and mode, electrical limits, port register
 skew, clock pin slew, DRC, LVS, antennas, grid, IR drop, power and the
-outline goals; flat timing across the levels; the top's clock legs drawn on
+outline goals; flat timing across the levels; clock insertion, transition
+and skew across both levels over every sink; the top's clock legs drawn on
 double-width TopMetal1 with the trunk report passing.
 
-Open, with its figure and cause in `signoff/pending`: the clock skew across
-both levels, 1.279 ns against 0.7 ns. The skew counts the SRAM clock pins,
-which the tree sets ahead of their read registers (the inbound map at
-1.605 ns), and the registers alone span 0.914 ns: each partition's
-registers span 0.80 ns, and the chip-link registers that hang on a trunk
-tap come 0.50 ns before the top's mean. Thin margins: the top's port
-register skew is 0.5 ps inside its limit and its setup slack is 39 ps.
+Open: no target; there is no `signoff/pending` file any more. The skew across both levels closed on
+the third attempt: the tree stage now counts every SRAM crossing before its
+balance, and the routed ECO delays early leaves and SRAM clocks on the
+extracted wires and aims the top's registers at the partitions' late end
+(runs `part_final_11` and `top_final_12`). Thin margins: the partition's
+setup slack is 87 ps and the top's worst hold 92 ps; the SRAM read capture
+has 77 ps at the inbound map.
 
-Not done yet: a fresh
-measurement of the integration notes' pin positions and supply straps, which
-still name runs `part_final_5` and `top_final_4`.
+Known weaknesses: the routed ECO times both aged corners in one session and
+read the top's worst chip-link input path 0.07 ns better than sign-off, which
+the top's trim stage (`flow/trim.tcl`) now covers with a 0.1 ns margin; the
+top tree stage's hold repair stops short on the bridge's crossing words
+(RSZ-0064) and the route stage meets them; the two latest registers of each
+partition sit behind a buffer that the ECO added for clock pin slew.
+
+Not done yet: a clean-clone rebuild and `make handoff` of runs
+`part_final_11` and `top_final_12`; a fresh measurement of the integration
+notes' timing across the levels, port budgets, supplies, IR drop and power,
+which still give runs `part_final_8` and `top_final_8`, and of the pin
+positions and supply straps, which still name runs `part_final_5` and
+`top_final_4`.
 
 ## Using the repository
 
