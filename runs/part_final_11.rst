@@ -178,3 +178,9 @@ Sign-off
    * - Mutants caught
      - 29 of 30
      - 29 of 30
+
+A second whole sign-off of the same database on commit 30168ed, after the
+top's runs, to a folder of its own (``signoff run signoff/psr_part.toml -j 8
+--out build/signoff/psr_part_head``), gave ``SIGNOFF PASS psr_part: 30
+passed; not applicable: frozen, rebuilt, levels, faults``, its ``record``
+check comparing the 20 recorded figures of this run and passing.

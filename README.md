@@ -13,7 +13,7 @@ placed four times in the top `psr_top`, with 18 SRAMs in all.
 **Status: both levels give SIGNOFF PASS, and the project's own checks pass
 on the same data, the clock skew across both levels included.** The partition
 `psr_part` gave SIGNOFF PASS in run `part_final_11` (flow commits d146788
-and ed1b31e), and the top `psr_top` gave SIGNOFF PASS in run `top_final_12`
+and ed1b31e; sign-off repeated on the same data at commit 30168ed, PASS), and the top `psr_top` gave SIGNOFF PASS in run `top_final_12`
 (flow commits 91f328a, c4b0e0f and 93e1d93) on that partition's report. The
 figures below come from those two runs and from the project's own checks on
 their data (commit 93e1d93). Flat timing, scan shift, the reset
