@@ -22,6 +22,39 @@ need() {
     [ -s "$1" ] || fail "$1 is missing or empty"
 }
 
+# Check that every view of both levels is in a hand-off folder, not empty, and of its level
+check_views() {
+    for level in $part $top; do
+        view=$1/$level
+        for file in $level.gds $level.lef $level.v $level.pg.v $level.synth.v $level.trunk.rpt; do
+            need $view/$file
+        done
+        grep -q "^module $level" $view/$level.v || fail "$view/$level.v has no module $level"
+        grep -q "VDD" $view/$level.pg.v || fail "$view/$level.pg.v has no supply pins"
+        grep -q "^MACRO $level" $view/$level.lef || fail "$view/$level.lef has no macro $level"
+        for corner in $corners; do
+            for lib in $view/lib/${level}_$corner.lib $view/lib/${level}_shift_$corner.lib; do
+                need $lib
+                grep -q "cell (\"$level\")" $lib || fail "$lib has no cell $level"
+            done
+            need $view/spef/${level}_$corner.spef
+            grep -q "^\*DESIGN \"$level\"" $view/spef/${level}_$corner.spef \
+                || fail "$view/spef/${level}_$corner.spef is not of $level"
+            for mode in $modes; do
+                need $view/sdc/${level}_${mode}_$corner.sdc
+            done
+        done
+    done
+    echo "handoff: every view of $part and $top in $1 is present and not empty"
+}
+
+# Check a hand-off folder that exists already, and build nothing
+if [ "${1:-}" = "--check" ]; then
+    [ -n "${2:-}" ] || fail "--check needs a hand-off folder"
+    check_views "$2"
+    exit 0
+fi
+
 # Start from an empty folder, so that a failed run leaves no views behind
 case $out in
     build/?*) ;;
@@ -233,12 +266,16 @@ for level in $part $top; do
     # Write the netlists and the top's abstract, and check the abstract
     session $level views $logs/views.log HANDOFF_WRITE_LEF=$write_lef
 
-    # Write a timing model per corner, each in a session of its own
-    if [ $level != $part ]; then
+    # Write a timing model per mode and corner, each in a session of its own. The partition's functional models are
+    # the flow's, copied above; its shift models are written here, before the top's, which read them.
+    for mode in $modes; do
+        if [ $level = $part ] && [ $mode = func ]; then
+            continue
+        fi
         for corner in $corners; do
-            session $level model $logs/model_$corner.log PSR_CORNER=$corner
+            session $level model $logs/model_${mode}_$corner.log PSR_CORNER=$corner HANDOFF_MODE=$mode
         done
-    fi
+    done
 
     # Copy the stream and check its cells
     cp $src/6_final.gds $view/$level.gds
@@ -280,22 +317,7 @@ for level in $part $top; do
 done
 
 # Check that every view is there
-for level in $part $top; do
-    view=$out/$level
-    for file in $level.gds $level.lef $level.v $level.pg.v $level.synth.v $level.trunk.rpt; do
-        need $view/$file
-    done
-    grep -q "^module $level" $view/$level.v || fail "$view/$level.v has no module $level"
-    grep -q "VDD" $view/$level.pg.v || fail "$view/$level.pg.v has no supply pins"
-    for corner in $corners; do
-        need $view/lib/${level}_$corner.lib
-        need $view/spef/${level}_$corner.spef
-        for mode in $modes; do
-            need $view/sdc/${level}_${mode}_$corner.sdc
-        done
-    done
-done
-echo "handoff: every view of $part and $top is present and not empty"
+check_views "$out"
 
 # Write the manifest
 commit=$(git rev-parse HEAD)

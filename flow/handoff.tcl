@@ -69,9 +69,14 @@ if {$task ne "model"} {
     fail "unknown task $task"
 }
 
-# Load one corner, as the flow's abstract does
+# Load one corner and one mode, as the flow's abstract does
 set psr_corner $::env(PSR_CORNER)
-set psr_mode func
+set psr_mode $::env(HANDOFF_MODE)
+if {$psr_mode ni {func shift}} {
+    fail "unknown mode $psr_mode"
+}
+# The functional model keeps the name that the flow gives it; the shift model names its mode
+set model_name [expr {$psr_mode eq "func" ? "${level}_$psr_corner" : "${level}_shift_$psr_corner"}]
 set psr_flow 1
 set clock_tree_built 1
 set cells [regsub {_eol$} $psr_corner {}]
@@ -80,8 +85,18 @@ read_liberty build/grade/lib/sg13g2_stdcell_$cells.lib
 foreach macro $macros {
     read_liberty build/grade/lib/${macro}_$srams.lib
 }
+# A block is read as its functional model from the flow, which the top's sign-off read, or as the shift model that
+# this hand-off wrote before
 foreach block_name $blocks {
-    read_liberty $root/$block_name/${block_name}_$psr_corner.lib
+    if {$psr_mode eq "func"} {
+        read_liberty $root/$block_name/${block_name}_$psr_corner.lib
+    } else {
+        set block_lib $::env(HANDOFF_OUT)/$block_name/lib/${block_name}_shift_$psr_corner.lib
+        if {![file exists $block_lib]} {
+            fail "$block_lib is missing, so the shift model of $level cannot be written"
+        }
+        read_liberty $block_lib
+    }
 }
 read_db $build/6_final.odb
 
@@ -92,20 +107,22 @@ sta::set_path_divider $divider
 read_spef $spef
 sta::set_path_divider /
 
-# Leave the clock ports undriven, since the model would count the driver into every arc
+# Leave the clock ports undriven, since the model would count the driver into every arc. The mode's case analysis
+# (scan enable and test mode low in func, high in shift) comes from the same constraints.
 set psr_abstract 1
 read_sdc flow/$level.sdc
 
 # Write and check the model
 file mkdir $out/lib
-set lib $out/lib/${level}_$psr_corner.lib
-write_timing_model -library_name ${level}_$psr_corner -cell_name $level $lib
+set lib $out/lib/$model_name.lib
+write_timing_model -library_name $model_name -cell_name $level $lib
 set channel [open $lib]
 set text [read $channel]
 close $channel
 set ports [llength [[ord::get_db_block] getBTerms]]
 set pins [regexp -all -line {^\s*pin\(} $text]
-if {![regexp "cell \\(\"$level\"\\)" $text] || $pins != $ports} {
-    fail "${level}_$psr_corner.lib has $pins pins for $ports ports"
+set arcs [regexp -all -line {^\s*timing\(} $text]
+if {![regexp "cell \\(\"$level\"\\)" $text] || $pins != $ports || !$arcs} {
+    fail "$model_name.lib has $pins pins for $ports ports and $arcs timing groups"
 }
-puts "handoff: $level wrote lib/${level}_$psr_corner.lib, $pins pins, parasitics from sign-off"
+puts "handoff: $level wrote lib/$model_name.lib in mode $psr_mode, $pins pins, $arcs timing groups, parasitics from sign-off"
