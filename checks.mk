@@ -2,7 +2,7 @@
 
 CHECKS_LOG = build/checks
 
-.PHONY: check-grade check-grade-bad scan-shift scan-shift-bad flat-timing flat-timing-estimate clock-tree clock-tree-estimate clock-tree-bad \
+.PHONY: port-budget lef-tables check-grade check-grade-bad scan-shift scan-shift-bad flat-timing flat-timing-estimate clock-tree clock-tree-estimate clock-tree-bad \
 	clock-tree-skew-bad grid-current grid-current-bad reset-sim-netlist reset-sim-netlist-bad
 
 # Scan shift through every chain of both levels
@@ -113,3 +113,11 @@ check-grade-bad:
 	else \
 		echo "grade: the loosened grade was not caught"; exit 1; \
 	fi
+
+# Port budgets of both levels from their sign-off data: worst arrival and required time on each interface
+port-budget:
+	scripts/port_budget.sh
+
+# Pin and supply strap tables of the integration notes, from the hand-off LEF of both levels
+lef-tables:
+	python3 scripts/lef_tables.py $(HANDOFF_OUT) $(RUN) doc/integration.rst
