@@ -26,7 +26,7 @@ for level in psr_part psr_top; do
         grep '^budget:' $log
     done
     if [ $status = 0 ]; then
-        { head -1 $out/${level}_slow_1p08V_125C_eol.tsv; tail -n +2 -q $out/${level}_*.tsv; } >$out/$level.tsv
+        { head -1 $out/${level}_slow_1p08V_125C_eol.tsv; tail -n +2 -q $out/${level}_slow_1p08V_125C_eol.tsv $out/${level}_fast_1p32V_m40C_eol.tsv; } >$out/$level.tsv
     fi
 done
 [ $status = 0 ] && echo "budget: done" || echo "budget: FAIL"

@@ -115,10 +115,10 @@ if {1} {
             set path [$worst path]
             # The path lists its pins from the endpoint back to the start; the timer works in seconds
             # and, where the clock is propagated, from the clock port: name the launching register's clock pin, the
-            # last clock pin before the data, since a clock gate's comes first
+            # last clock pin before the data (a partition counts as its clk_router pin), since a clock gate's comes first
             set start [get_full_name [lindex [$path pins] end]]
             foreach pin [lreverse [$path pins]] {
-                if {[regexp {/(CLK|A_CLK|B_CLK)$} [get_full_name $pin]]} {
+                if {[regexp {/(CLK|A_CLK|B_CLK|clk_router)$} [get_full_name $pin]]} {
                     set start [get_full_name $pin]
                 }
             }
