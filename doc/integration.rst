@@ -1,24 +1,20 @@
 Pelister-SR integration notes
 =============================
 
-``psr_top`` is a hard block of 2,440.32 x 2,113.02 um (run ``top_final_8``)
+``psr_top`` is a hard block of 2,440.32 x 2,113.02 um (run ``release_1_2``)
 that you place as one block in the neuromorphic sensor processor. It holds the
 crossbar, the timestep sequencer, the chip-link port with its two map SRAMs, the
 AHB-Lite bridge and four copies of the hardened partition ``psr_part``, which is
-923.04 x 1,026.42 um with four SRAMs (run ``part_final_8``). The router's
+923.04 x 1,026.42 um with four SRAMs (run ``release_1_2``). The router's
 behaviour is given in the Pelister-SR specification, and its ports, word
 formats and registers in the Pelister-SR interface.
 
-Every figure in these notes names the run that made it. The clocks come from
-runs ``part_final_11`` and ``top_final_12``, whose sign-off runs both end in
-SIGNOFF PASS, and the clock skew across both levels meets its limit there.
-The timing across the levels, port budgets, supplies, IR drop and power
-still give the figures of runs ``part_final_8`` and ``top_final_8`` where
-they name them; those sections were not measured again on the later runs,
-whose own checks and sign-off pass (see the README). Figures that still name
-``part_final_5`` or ``top_final_4`` (the pin positions, the supply straps and
-some estimated figures) were not measured again either; the floorplan, pins
-and grid did not change between these runs.
+Every figure in these notes names the run that made it. Release 1.2 comes from
+run ``release_1_2``, a clean clone built with an empty build folder, whose
+databases equal those of runs ``part_final_11`` and ``top_final_12`` stage by
+stage by SHA-256 (the streams differ only in the dates that the stream writer
+stamps into them). Figures that name those two runs are therefore figures of
+the release. Figures that name earlier runs are history and say so.
 
 Views
 -----
@@ -867,7 +863,7 @@ north and south, and each branch ends in a leg across the spine to the
 partitions' clock pins. In each partition a double-width Metal5 trunk feeds the
 leaf tree. Each leg is a west and an east half-leg drawn on double-width
 TopMetal1, each from its own buffer beside the trunk, with a via stack onto
-the partition's Metal5 clock pin. In run ``top_final_8`` the trunk report
+the partition's Metal5 clock pin. In run ``release_1_2`` the trunk report
 passes: the root trunk is 1,046.4 um and the branch 1,599.7 um on TopMetal1
 at double width (3.28 um), the east half-legs 513.5 and 656.9 um and the west
 ones 13.0 um each, with 6.3 um of pin access on each half-leg. ``clk_fabric`` (13.333 ns) is asynchronous to ``clk_router``
@@ -907,6 +903,17 @@ ns from the ``clk_router`` port.
      - 1,503 at 2.299 to 2.614
      - 56 at 1.303 to 1.855
      - 12 at 2.144 to 2.285
+
+The clock reaches the partitions' clock pins at 0.655 ns (``u_part0`` and
+``u_part2``), 0.679 ns (``u_part3``) and 0.688 ns (``u_part1``) after the
+``clk_router`` port at ``slow_1p08V_125C_eol``, and at 0.225 to 0.237 ns at
+``fast_1p32V_m40C_eol`` (``scripts/port_budget.sh`` on the top's sign-off data,
+run ``release_1_2``). So the top sees each partition's registers 1.61 to 1.94
+ns after that partition's clock pin (the table less the pin's arrival), its
+SRAM clock pins 1.45 to 1.61 ns after it, and its clock gates 0.61 to 1.18 ns
+after it. The partition's Liberty models carry that latency inside their arcs:
+the clock-to-output and setup times of each model are counted from the
+partition's ``clk_router`` pin.
 
 The largest insertion delay is 2.628 ns, at
 ``u_part1/u_trace.decayed_carry[10]``, against 5.1 ns. The worst transition on
@@ -1069,33 +1076,65 @@ edges of the block.
 The static IR-drop limit is 3% per rail across both levels. Because the drops
 of the two levels add, it is split as 1.5% in the partition and 1.5% at the
 top. Each level's figure takes ideal supplies at the level's supply pins and the
-power of the bench test ``workload`` at ``typ_1p20V_25C``, which is 5.882 mW
-per partition (run ``part_final_8``) and 41.80 mW for the router with its four
-partitions (run ``top_final_8``).
+power of the bench test ``workload`` at ``typ_1p20V_25C``, which is 5.682 mW
+per partition and 40.98 mW for the router with its four partitions (sign-off
+of run ``release_1_2``). Sign-off reports the worse rail of each level.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - ``VDD``
-     - ``VSS``
+     - Worse rail
      - Limit
      - Run
    * - ``psr_part``
-     - 0.066% (0.795 mV)
-     - 0.091% (1.09 mV)
+     - 0.095% (1.14 mV)
      - 1.5%
-     - Sign-off of ``part_final_8``
+     - Sign-off of ``release_1_2``
    * - ``psr_top``
-     - 0.207% (2.49 mV)
-     - 0.411% (4.94 mV)
+     - 0.264% (3.17 mV)
      - 1.5%
-     - Sign-off of ``top_final_8``
+     - Sign-off of ``release_1_2``
 
-The two levels together drop 0.273% on ``VDD`` and 0.502% on ``VSS``. The
-top's worst drop lies at its north edge near x 1,681 um; it rose from 0.157%
-in run ``top_final_4`` and was not analysed. The drop
-in your grid up to the top's TopMetal2 straps is in neither figure.
+The two levels together drop at most 0.359%, the sum of the two worse rails.
+The drop in your grid up to the top's TopMetal2 straps is in neither figure.
+The grid-current check (``make grid-current``) finds the densest segment at
+30.4% of its DC limit, on the top's ``VSS`` Metal1 rail at (1,553.6, 2,105.8) um
+near the north edge, and the partition's at 15.6% (``VDD`` Metal1), in run
+``release_1_2``.
+
+Power
+~~~~~
+
+Sign-off's power of the bench test ``workload`` at ``typ_1p20V_25C``, run
+``release_1_2``, in mW. The top's figure counts each partition with its own
+run's 5.682 mW, so the partitions are the top's macro power together with the
+top's two SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - ``psr_part``
+     - ``psr_top``
+   * - Clock network
+     - 3.712
+     - 11.603
+   * - Registers
+     - 1.331
+     - 6.353
+   * - Combinational logic
+     - 0.278
+     - 0.284
+   * - Macros (SRAMs; at the top also the four partitions)
+     - 0.362
+     - 22.741
+   * - Leakage (inside the groups above)
+     - 0.004
+     - 0.009
+   * - Total
+     - 5.682
+     - 40.980
 
 Resets
 ------
@@ -1194,13 +1233,12 @@ in all four instances, reads the sign-off parasitics of each level into place,
 reads the kit's Liberty and ``flow/psr_top.sdc``, and reports the worst setup
 and hold slack at all five corners in both modes into
 ``build/checks/slack/MODE_CORNER.log``, with the worst paths beside it. It
-fails on a negative slack and on a loaded driver without parasitics. On runs
-``part_final_8`` and ``top_final_8`` it found 604 drivers without
-parasitics, none with a load, and passed.
+fails on a negative slack and on a loaded driver without parasitics. On run
+``release_1_2`` it passed.
 
-The tables give the worst slack in ns of the top's sign-off (run
-``top_final_8``), the partition's sign-off (run ``part_final_8``) and the
-flat check on both, and the flat figure minus the top's.
+.. generated levels begin
+
+Worst slack in ns of the top's sign-off, the partition's sign-off and the flat check on both, and the flat figure minus the top's, all of run ``release_1_2``; generated by ``scripts/levels_table.py``.
 
 .. list-table:: Setup and recovery
    :header-rows: 1
@@ -1213,64 +1251,64 @@ flat check on both, and the flat figure minus the top's.
      - Flat minus top
    * - ``func``
      - ``slow_1p08V_125C``
-     - 0.235
-     - 0.354
-     - 0.300
-     - +0.065
+     - 0.353
+     - 0.393
+     - 0.367
+     - +0.014
    * - ``func``
      - ``slow_1p08V_125C_eol``
-     - 0.039
-     - 0.095
-     - 0.095
-     - +0.056
+     - 0.153
+     - 0.087
+     - 0.087
+     - -0.066
    * - ``func``
      - ``typ_1p20V_25C``
-     - 1.689
-     - 1.713
-     - 1.722
-     - +0.033
+     - 1.807
+     - 1.789
+     - 1.803
+     - -0.004
    * - ``func``
      - ``fast_1p32V_m40C``
-     - 2.475
-     - 2.508
-     - 2.492
-     - +0.017
+     - 2.559
+     - 2.556
+     - 2.548
+     - -0.011
    * - ``func``
      - ``fast_1p32V_m40C_eol``
-     - 2.403
-     - 2.452
-     - 2.416
-     - +0.013
+     - 2.484
+     - 2.501
+     - 2.474
+     - -0.010
    * - ``shift``
      - ``slow_1p08V_125C``
-     - 12.236
-     - 14.183
-     - 9.835
-     - -2.401
+     - 12.786
+     - 14.087
+     - 10.050
+     - -2.736
    * - ``shift``
      - ``slow_1p08V_125C_eol``
-     - 11.963
-     - 13.978
-     - 9.471
-     - -2.492
+     - 12.536
+     - 13.877
+     - 9.686
+     - -2.850
    * - ``shift``
      - ``typ_1p20V_25C``
-     - 15.290
-     - 16.388
-     - 13.785
-     - -1.505
+     - 15.535
+     - 16.363
+     - 13.903
+     - -1.632
    * - ``shift``
      - ``fast_1p32V_m40C``
-     - 17.007
-     - 17.667
-     - 16.018
-     - -0.989
+     - 17.087
+     - 17.646
+     - 16.085
+     - -1.002
    * - ``shift``
      - ``fast_1p32V_m40C_eol``
-     - 16.907
-     - 17.590
-     - 15.889
-     - -1.018
+     - 16.992
+     - 17.568
+     - 15.951
+     - -1.041
 
 .. list-table:: Hold and removal
    :header-rows: 1
@@ -1283,90 +1321,90 @@ flat check on both, and the flat figure minus the top's.
      - Flat minus top
    * - ``func``
      - ``slow_1p08V_125C``
-     - 0.361
-     - 0.354
-     - 0.354
+     - 0.326
+     - 0.276
+     - 0.276
+     - -0.050
+   * - ``func``
+     - ``slow_1p08V_125C_eol``
+     - 0.257
+     - 0.222
+     - 0.222
+     - -0.035
+   * - ``func``
+     - ``typ_1p20V_25C``
+     - 0.202
+     - 0.195
+     - 0.195
      - -0.007
    * - ``func``
-     - ``slow_1p08V_125C_eol``
-     - 0.325
-     - 0.323
-     - 0.323
-     - -0.002
-   * - ``func``
-     - ``typ_1p20V_25C``
-     - 0.201
-     - 0.189
-     - 0.201
-     - 0.000
-   * - ``func``
      - ``fast_1p32V_m40C``
-     - 0.107
-     - 0.091
-     - 0.109
-     - +0.002
+     - 0.111
+     - 0.106
+     - 0.106
+     - -0.005
    * - ``func``
      - ``fast_1p32V_m40C_eol``
-     - 0.096
-     - 0.091
-     - 0.096
-     - 0.000
+     - 0.092
+     - 0.100
+     - 0.092
+     - +0.000
    * - ``shift``
      - ``slow_1p08V_125C``
-     - 0.362
-     - 0.354
-     - 0.354
-     - -0.008
+     - 0.326
+     - 0.276
+     - 0.276
+     - -0.050
    * - ``shift``
      - ``slow_1p08V_125C_eol``
-     - 0.325
-     - 0.323
-     - 0.323
-     - -0.002
+     - 0.257
+     - 0.222
+     - 0.222
+     - -0.035
    * - ``shift``
      - ``typ_1p20V_25C``
-     - 0.187
-     - 0.189
-     - 0.201
-     - +0.014
+     - 0.169
+     - 0.195
+     - 0.163
+     - -0.006
    * - ``shift``
      - ``fast_1p32V_m40C``
-     - 0.107
-     - 0.091
-     - 0.109
-     - +0.002
+     - 0.094
+     - 0.106
+     - 0.083
+     - -0.011
    * - ``shift``
      - ``fast_1p32V_m40C_eol``
-     - 0.096
-     - 0.091
-     - 0.096
-     - 0.000
+     - 0.092
+     - 0.100
+     - 0.084
+     - -0.008
+
+.. generated levels end
 
 In mode ``func`` at ``slow_1p08V_125C_eol`` the top's sign-off finds its worst
 setup path from ``chiplink_out_ready`` into
-``u_chiplink.chiplink_out_data[29]`` (+0.039 ns). The flat check times the
-same path at +0.11 ns, about 0.07 ns better; its worst path is the
-partitions' decay stage (``u_partN/u_trace.decayed_sum[3]``, +0.095 ns,
-the partition's own sign-off figure). The port budget's reference is taken
-over the top's registers alone in the top's sign-off and over the
-partitions' registers as well in the flat session, which moves the input's
-arrival; that difference has not been split from the others. Both analyses
-read the kit's cell Liberty at every corner.
+``u_chiplink.out_buffer_data[93]`` (+0.153 ns, see Port budgets). The flat
+check's worst setup path is +0.087 ns, the partition's own sign-off figure, so
+the flat worst lies inside a partition. The port budget's reference is taken
+over the top's registers alone in the top's sign-off and over the partitions'
+registers as well in the flat session, which moves an input's arrival; that
+difference has not been split from the others. Both analyses read the kit's
+cell Liberty at every corner. The flat check found 593 drivers without
+parasitics in run ``release_1_2``, none with a load.
 
-The worst hold path at the slow corners lies inside a partition in the flat
-check (``u_partN/u_xbar_rx.skid_word[17]``), with the partition's own
-figure, and at the fast corners it is a top path in both (the crossbar
-queues' scan inputs, +0.096 ns at ``fast_1p32V_m40C_eol``).
-
-In mode ``shift`` the flat check finds a path that the top's sign-off does not
+In mode ``shift`` the flat check finds paths that the top's sign-off does not
 have. With ``test_mode`` high, ``rst_router_n`` passes the bypassed
-synchronizers to all registers, and the flat worst path runs from the port
-into a partition (``u_part1/u_cfg.u_inc_gate``, 9.471 ns of slack at
-``slow_1p08V_125C_eol``). The partition's Liberty model is written in mode
-``func``, where the reset reaches only the partition's synchronizer, so the
-top's sign-off cannot see that path. This is the cause of the shift-mode
-differences of -0.989 to -2.492 ns, and the flat check is the only timing of
-that path across the levels.
+synchronizers to all registers, and in run ``top_final_8`` the flat worst
+shift path ran from the port into a partition (``u_part1/u_cfg.u_inc_gate``).
+The top's sign-off reads the partition's Liberty model of mode ``func``,
+where the reset reaches only the partition's synchronizer, so it cannot see
+that path; this is the cause of the shift-mode setup differences in the table,
+and the flat check is the only timing of that path across the levels in the
+project's runs. The hand-off now also holds models of mode ``shift``
+(``lib/LEVEL_shift_CORNER.lib``), which a chip-level shift timing can read in
+place of the flat netlists; the project's own sign-off of the top does not
+read them.
 
 Estimated figures
 -----------------
@@ -1381,26 +1419,26 @@ read them as such.
    * - Figure
      - What it rests on
      - Run
-   * - Clock pin slew, 126.3 ps in the partition and 80.3 ps at the top
+   * - Clock pin slew, 124.7 ps in the partition and 76.8 ps at the top
      - ``typ_1p20V_25C`` only. The other corners are not checked.
-     - ``part_final_8``, ``top_final_8``
-   * - Power, 5.882 mW per partition and 41.80 mW in all
+     - ``release_1_2``
+   * - Power, 5.682 mW per partition and 40.98 mW in all
      - ``typ_1p20V_25C`` only, with activity from a simulation without cell
        delays, so glitch power is left out. The top counts each partition
        with the power from the partition's run.
-     - ``part_final_8``, ``top_final_8``
+     - ``release_1_2``
    * - Static IR drop of both levels
      - That power, with ideal supplies at each level's pins
-     - ``part_final_8``, ``top_final_8``
+     - ``release_1_2``
    * - Top sign-off setup and hold
-     - The partition as its Liberty model, which holds mode ``func`` only.
+     - The partition as its Liberty model of mode ``func``, in both modes.
        The flat check covers what the model leaves out (see Timing across
        the levels).
-     - ``top_final_8``
+     - ``release_1_2``
    * - Parasitics at the slow and fast corners
      - The kit's nominal extraction rules, with capacitance scaled by 1.12
        for maximum RC and 0.88 for minimum RC
-     - ``part_final_8``, ``top_final_8``
+     - ``release_1_2``
    * - The partition's late end, 1.709 ns after its clock pin
      - ``slow_1p08V_125C_eol`` only, the mean of early and late arrival on
        the flow's own extraction. The top's ECO aims its registers at it at
@@ -1413,8 +1451,9 @@ read them as such.
    * - Partition cluster budget of 4.0 ns
      - An allowance of 0.6 ns for the top's wiring, which the top's sign-off
        and the flat check then verify
-     - ``part_final_8``
-   * - ``psr_top`` timing models in the hand-off
-     - Mode ``func`` only, read with the grade's Liberty copies, which sign-off
-       does not record
-     - ``top_final_8``
+     - ``release_1_2``
+   * - Timing models in the hand-off
+     - Written with the grade's Liberty copies, which sign-off does not
+       record, one corner and one mode a session. The shift models are not
+       read by any sign-off run of the project.
+     - ``release_1_2``

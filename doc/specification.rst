@@ -607,12 +607,16 @@ The partition's units need less than half of the planned logic, and its
 planned size is corrected to 7,200 cells without adding logic. One step of
 crossbar depth moves the top by about 1,700 cells, not 1,300, and depth 6 is
 the nearest to the planned top. The router then has about 42,700 cells in all.
-On the frozen RTL the partition synthesizes to 7,230 cells (1,508
-flip-flops) and the top to 13,541, 42,461 in all (runs ``part_final_5`` and
-``top_final_4``).
+On the RTL frozen after the decay stage change (RTL freeze), the partition
+synthesizes to 7,674 logic cells (1,503 flip-flops) and the top to 13,541
+(5,028 flip-flops), 44,237 in all with four partitions (sign-off figures
+``logic_cells`` and ``all_levels_cells`` of run ``release_1_2``, equal to those
+of ``part_final_11`` and ``top_final_12``). Before that change, the partition
+had 7,230 cells (run ``part_final_5``).
 The locked cell ceilings (32,000 for the partition and 25,000 for the top) are
-unchanged. At 54% the partition die is 923.0 x 1,026.4 um, and the top die
-2,440.3 x 2,113.0 um with a 554.2 um spine and 20 um channels (runs
+unchanged. At 54% the partition die is 923.04 x 1,026.42 um (947,427 um2),
+and the top die 2,440.32 x 2,113.02 um (5,156,445 um2) with a 554.2 um spine and
+20 um channels (run ``release_1_2``; the floorplan has not changed since runs
 ``part_final_5`` and ``top_final_4``).
 
 RTL freeze
@@ -626,7 +630,7 @@ with its registers clocked about 1.0 ns late, which put the skew across both
 levels over its limit. The RTL is frozen again at that commit. After the
 freeze, an RTL change needs a reason from a report, a review finding or a
 failing test, and its commit gives that reason. A miss that remains at sign-off is listed with its
-cause in ``signoff/pending``; none remains after runs ``part_final_11`` and ``top_final_12``.
+cause in the pending list ``tb/pending``; none remains after run ``release_1_2``.
 
 Model checking
 --------------

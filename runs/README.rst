@@ -420,6 +420,26 @@ the figure.
      - 0
      - 4,469,147 (87%)
      - 2026-12-24
+   * - ``release_1_2`` (:doc:`release_1_2`)
+     - psr_part
+     - sign-off, PASS, and ``--release`` PASS; clean clone
+     - 0.087
+     - 0.000
+     - 0.100
+     - 0
+     - 0
+     - 947,427 die
+     - 2026-12-24
+   * - ``release_1_2`` (:doc:`release_1_2`)
+     - psr_top
+     - sign-off, PASS; clean clone
+     - 0.153
+     - 0.000
+     - 0.092
+     - 0
+     - 0
+     - 4,469,147 (87%)
+     - 2026-12-24
 
 ``part_final_1`` to ``part_final_9``, ``part_final_11``, ``top_final_2``,
 ``top_final_4`` and the later top runs that reached sign-off give sign-off's

@@ -61,6 +61,8 @@ def main():
                     "     - every path of the level, for comparison with sign-off",
                 ]
                 continue
+            if row["interface"] == "clock_pin":
+                continue
             if row["arrival_ns"] == "-":
                 worst = row["note"]
             else:

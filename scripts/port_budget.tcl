@@ -130,6 +130,15 @@ if {1} {
     }
 }
 
+# The clock's arrival at each partition's clock pin, the latency ahead of the partition's own
+if {$level eq "psr_top"} {
+    foreach instance [get_cells -filter "ref_name == psr_part" *] {
+        set pin [get_pins [get_full_name $instance]/clk_router]
+        set arrival [get_property $pin [expr {$check eq "max" ? "arrival_max_rise" : "arrival_min_rise"}]]
+        lappend rows [list clock_pin - 1 $corner $check [format %.3f $arrival] - - clk_router [get_full_name $pin] \
+            "arrival of clk_router at the partition's clock pin"]
+    }
+}
 lappend rows [list all - - $corner $check - - [format %.3f $design_worst] - - "worst slack of every path of the level"]
 set file [open $out w]
 puts $file [join {interface direction ports corner check arrival_ns required_ns slack_ns from to note} \t]

@@ -10,19 +10,18 @@ placed four times in the top `psr_top`, with 18 SRAMs in all.
 
 <img src="runs/psr_part.png" width="240" alt="Routed psr_part">
 
-**Status: both levels give SIGNOFF PASS, and the project's own checks pass
-on the same data, the clock skew across both levels included.** The partition
-`psr_part` gave SIGNOFF PASS in run `part_final_11` (flow commits d146788
-and ed1b31e; sign-off repeated on the same data at commit 30168ed, PASS), and the top `psr_top` gave SIGNOFF PASS in run `top_final_12`
-(flow commits 91f328a, c4b0e0f and 93e1d93) on that partition's report. The
-figures below come from those two runs and from the project's own checks on
-their data (commit 93e1d93). Flat timing, scan shift, the reset
-simulation on the RTL and the final netlists, grid current, the clock-tree
-check (skew 0.519 ns against 0.7 ns), the trunk report, the floorplan
-targets and the grade check pass. Release 1.1 (runs `part_final_9` and
-`top_final_9`, commit 15dbb72) predates these runs and left the skew
-across the levels open at 1.279 ns; see Pelister-SR release 1.1 in `doc/`.
-No clean-clone rebuild of the new runs has been made.
+**Status: release 1.2. Both levels give SIGNOFF PASS, `signoff run --release`
+passes on both with the locked limits present, and the project's own checks
+pass on the same data, the clock skew across both levels included.** The
+figures below come from run `release_1_2`: a clean clone of commit 2d11329,
+beside the locked copy, built with an empty build folder by `make -j2 signoff
+CORES=6` in 166 minutes. Its databases equal those of runs `part_final_11` and
+`top_final_12` stage by stage by SHA-256 (`scripts/compare_builds.py`; the
+streams differ only in the dates in their headers), so figures that name those
+runs are figures of the release. The hand-off (`make handoff`) was built from
+that data at the release commit named in Pelister-SR release 1.2 in `doc/`.
+Release 1.1 (commit 15dbb72) left the skew across the levels open; release
+1.2 is the first release of a closed design.
 
 <img src="runs/psr_top.png" width="240" alt="Routed psr_top">
 
@@ -30,28 +29,28 @@ No clean-clone rebuild of the new runs has been made.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at `slow_1p08V_125C_eol`, partition / top | slack >= 0 at 8.5 ns | +0.087 / +0.153 ns | sign-off of `part_final_11`, `top_final_12` |
-| Hold, every corner and mode, partition / top | slack >= 0 | +0.100 / +0.092 ns | sign-off of `part_final_11`, `top_final_12` |
-| Flat timing across the levels, every corner and mode | slack >= 0 | +0.087 ns setup, +0.083 ns hold at the worst corners, in both modes | `flat-timing` on the sign-off data of both runs |
+| Setup at `slow_1p08V_125C_eol`, partition / top | slack >= 0 at 8.5 ns | +0.087 / +0.153 ns | sign-off of `release_1_2` |
+| Hold, every corner and mode, partition / top | slack >= 0 | +0.100 / +0.092 ns | sign-off of `release_1_2` |
+| Flat timing across the levels, every corner and mode | slack >= 0 | +0.087 ns setup, +0.083 ns hold at the worst corners, in both modes | `flat-timing` on `release_1_2` |
 | Forward events accepted per 1,000 cycles | >= 1000 | 1000 | bench `workload` |
 | Trace updates per 1,000 cycles | >= 2000 | 2000 | bench `workload` |
 | Forward latency | <= 10 cycles | 8 | bench `latency` |
 | Reverse spike to first write-back | <= 13 cycles | 12 | bench `latency` |
-| Clock insertion, any sink, across both levels | <= 5.1 ns | 2.628 ns | `clock-tree` on both runs |
-| Clock transition, any clock pin, across both levels | <= 0.5 ns | 0.306 ns | `clock-tree` on both runs |
-| Clock skew across both levels, registers and SRAM clock pins | <= 0.7 ns | 0.519 ns (registers alone 0.365 ns) | `clock-tree` on both runs |
-| SRAM clock ahead of its read registers | lead >= 0 | 0.077 ns at the worst SRAM (the inbound map) | `clock-tree` on both runs |
-| Port register skew, partition / top | <= 0.5 ns | 0.154 / 0.159 ns | sign-off of `part_final_11`, `top_final_12` |
-| Clock pin slew at typical, partition / top | <= 150 ps | 124.7 / 76.8 ps | sign-off of `part_final_11`, `top_final_12` |
-| Max transition, data, and SRAM pin limits | <= 1.0 ns; SRAM pins at their own limits | met on both levels; worst top pin 0.867 ns | sign-off of `part_final_11`, `top_final_12` |
-| Static IR drop, partition / top | <= 1.5% each | 0.095% / 0.264% | sign-off of `part_final_11`, `top_final_12` |
-| Grid current density | within the kit's DC limits | worst segment at 24.8% of its limit (top VSS Metal1, 0.248 mA/um) | `grid-current` |
-| Partition utilization at floorplan | 54% | 54.2% | `check-floorplan` on `part_final_11` |
-| Cells, partition / top (synthesis, buffers and ties left out) | planned 16,000 / 12,500, ceiling 32,000 / 25,000 | 7,674 / 13,541 | sign-off of `part_final_11`, `top_final_12` |
+| Clock insertion, any sink, across both levels | <= 5.1 ns | 2.628 ns | `clock-tree` on `release_1_2` |
+| Clock transition, any clock pin, across both levels | <= 0.5 ns | 0.306 ns | `clock-tree` on `release_1_2` |
+| Clock skew across both levels, registers and SRAM clock pins | <= 0.7 ns | 0.519 ns (registers alone 0.365 ns) | `clock-tree` on `release_1_2` |
+| SRAM clock ahead of its read registers | lead >= 0 | 0.077 ns at the worst SRAM (the inbound map) | `clock-tree` on `release_1_2` |
+| Port register skew, partition / top | <= 0.5 ns | 0.154 / 0.160 ns | sign-off of `release_1_2` |
+| Clock pin slew at typical, partition / top | <= 150 ps | 124.7 / 76.8 ps | sign-off of `release_1_2` |
+| Max transition, data, and SRAM pin limits | <= 1.0 ns; SRAM pins at their own limits | met on both levels; worst top pin 0.867 ns | sign-off of `release_1_2` |
+| Static IR drop, partition / top | <= 1.5% each | 0.095% / 0.264% | sign-off of `release_1_2` |
+| Grid current density | within the kit's DC limits | worst segment at 30.4% of its limit (top VSS Metal1, 0.304 mA/um at (1553.6, 2105.8) um) | `grid-current` on `release_1_2` |
+| Partition utilization at floorplan | 54% | 54.2% | `check-floorplan` on `release_1_2` |
+| Cells, partition / top (synthesis, buffers and ties left out) | planned 16,000 / 12,500, ceiling 32,000 / 25,000 | 7,674 / 13,541 | sign-off of `release_1_2` |
 | Die area, partition / top | goals <= 960,000 / 5,220,000 um2 | 947,430 / 5,156,445 um2 | sign-off `goals` |
 | Top channels | <= 30 um | 20.16 um between the partition rows, read from the placed database; no check measures it | `top_final_5` layout, same floorplan |
-| Clock trunks, partition / top | double width on Metal5 / TopMetal1 | met on both, legs included | `trunk-report` on both runs |
-| DRC, LVS, antennas, router markers | clean | clean on both levels | sign-off of `part_final_11`, `top_final_12` |
+| Clock trunks, partition / top | double width on Metal5 / TopMetal1 | met on both, legs included | `trunk-report` on `release_1_2` |
+| DRC, LVS, antennas, router markers | clean | clean on both levels | sign-off of `release_1_2` |
 | Scan shift through every chain | pattern out after the chain length | 4 partition chains of 376, 376, 376 and 375; 20 top chains (16 through the partitions, and 1643, 1643, 1642 and 100) pass | `scan-shift` |
 | Four-state reset, RTL and final netlists | no control output unknown | pass / pass | `reset-sim`, `reset-sim-netlist` |
 | Coverage, lines and branches | >= 90% | 100% / 99.5% (partition), 100% / 99.3% (top) | sign-off `coverage` |
@@ -70,27 +69,41 @@ outline goals; flat timing across the levels; clock insertion, transition
 and skew across both levels over every sink; the top's clock legs drawn on
 double-width TopMetal1 with the trunk report passing.
 
-Open: no target; there is no `signoff/pending` file any more. The skew across both levels closed on
-the third attempt: the tree stage now counts every SRAM crossing before its
-balance, and the routed ECO delays early leaves and SRAM clocks on the
-extracted wires and aims the top's registers at the partitions' late end
-(runs `part_final_11` and `top_final_12`). Thin margins: the partition's
-setup slack is 87 ps and the top's worst hold 92 ps; the SRAM read capture
-has 77 ps at the inbound map.
+Open: no target. The pending list (`tb/pending`, which the locked copy now
+holds) has no row of the project's. Thin margins: the partition's setup
+slack is 87 ps and the top's worst hold 92 ps; the SRAM read capture has
+77 ps at the inbound map.
 
-Known weaknesses: the routed ECO times both aged corners in one session and
-read the top's worst chip-link input path 0.07 ns better than sign-off, which
-the top's trim stage (`flow/trim.tcl`) now covers with a 0.1 ns margin; the
-top tree stage's hold repair stops short on the bridge's crossing words
-(RSZ-0064) and the route stage meets them; the two latest registers of each
-partition sit behind a buffer that the ECO added for clock pin slew.
-
-Not done yet: a clean-clone rebuild and `make handoff` of runs
-`part_final_11` and `top_final_12`; a fresh measurement of the integration
-notes' timing across the levels, port budgets, supplies, IR drop and power,
-which still give runs `part_final_8` and `top_final_8`, and of the pin
-positions and supply straps, which still name runs `part_final_5` and
-`top_final_4`.
+Known weaknesses, listed plainly:
+- The routed ECO times both aged corners in one session and read the top's
+  worst chip-link input path about 0.07 ns more optimistic than sign-off. The
+  top's trim stage (`flow/trim.tcl`) covers this with a 0.1 ns margin; the
+  cause is not found, and the trim stage's own hold check is made in a
+  two-corner session too.
+- The top tree stage's hold repair stops with RSZ-0064 on the bridge's
+  crossing words (-0.47 ns); the route stage meets them.
+- The top's leaf balance delays the same six leaves in every round without
+  raising them (30 buffers).
+- The two latest registers of each partition sit behind a buffer that the ECO
+  added for clock pin slew, and set the high end of the skew.
+- Surviving mutants, with no new test in this release (the bench is in the
+  locked copy; a new test goes in a new file). The causes below come from
+  reading each mutant's RTL line, not from a simulation of it: partition
+  mutant 9 clocks the revision counter's gate (`rtl/psr_clock_gate.sv` line
+  9) on the inverted clock, which the bench's simulation without cell delays
+  does not show; top mutant 5 leaves the BIST boundary register `port` of
+  partition 1 without reset (`rtl/psr_part_bist.sv` line 45), and no bench
+  test reads it before the bus loads it; top mutant 23 enables the forward
+  table on every issued word, not only spikes (`rtl/psr_lookup.sv` line
+  85), and the data of those extra reads is not used; top mutant 29 stops a
+  register write from clearing the marker error count of partition 0
+  (`rtl/psr_part_cfg.sv` line 134), which no bench test checks. At a release, sign-off counts the design's own bench alone: 86.7%
+  for the partition against 85%.
+- The issue of a stray congestion report in the checkout's root was looked
+  for: the release clone's root held none after the whole run (`git status
+  --ignored` lists only `build/`).
+- The effective SDC files of the hand-off give capacitance in fF without a
+  `set_units` line (see the integration notes, Views).
 
 ## Using the repository
 
