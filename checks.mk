@@ -2,7 +2,7 @@
 
 CHECKS_LOG = build/checks
 
-.PHONY: port-budget lef-tables check-grade check-grade-bad scan-shift scan-shift-bad flat-timing flat-timing-estimate clock-tree clock-tree-estimate clock-tree-bad \
+.PHONY: port-budget lef-tables power-breakdown power-breakdown-bad check-grade check-grade-bad scan-shift scan-shift-bad flat-timing flat-timing-estimate clock-tree clock-tree-estimate clock-tree-bad \
 	clock-tree-skew-bad grid-current grid-current-bad reset-sim-netlist reset-sim-netlist-bad
 
 # Scan shift through every chain of both levels
@@ -121,3 +121,19 @@ port-budget:
 # Pin and supply strap tables of the integration notes, from the hand-off LEF of both levels
 lef-tables:
 	python3 scripts/lef_tables.py $(HANDOFF_OUT) $(RUN) doc/integration.rst
+
+# Power of each level by group, with the workload's clock gate and SRAM activity, from the sign-off data
+power-breakdown:
+	python3 scripts/power_breakdown.py build/signoff/psr_part
+	python3 scripts/power_breakdown.py build/signoff/psr_top
+
+# Rows missing from the instance table must fail the sum against sign-off's total
+power-breakdown-bad:
+	@tests/cases/power_drop_rows.sh build/signoff/psr_top build/power_bad
+	@if python3 scripts/power_breakdown.py build/power_bad >build/power_bad.log 2>&1; then \
+		echo "power: the shortened instance table was not caught"; exit 1; \
+	elif grep -q "^power: FAILED, the groups add up to" build/power_bad.log; then \
+		echo "power: the shortened instance table failed as expected"; \
+	else \
+		cat build/power_bad.log; echo "power: the shortened instance table failed with another message"; exit 1; \
+	fi; rm -rf build/power_bad build/power_bad.log
