@@ -120,6 +120,11 @@ Icarus Verilog (version 13 for the reset simulation of the final netlists), KLay
 | `make backend` | Both levels from RTL to GDS |
 | `make signoff` | Both levels rebuilt to GDS, `signoff` on each, then the project's own checks |
 | `make own-checks` | Scan shift through every chain, reset simulation on the RTL and on the final netlists, flat timing across the levels in both modes, clock insertion and skew, grid current density, trunk report, floorplan targets |
+| `make handoff` | Every view of both levels from the final databases and sign-off runs, Liberty models of modes `func` and `shift` included, with a manifest; `make handoff-check` checks a hand-off folder and `make handoff-bad` shows that check failing on broken views |
+| `make port-budget` | Worst arrival, required time and slack of each interface of both levels on their sign-off data (`scripts/budget_table.py` puts them into the integration notes) |
+| `make lef-tables HANDOFF_OUT=DIR RUN=NAME` | Pin and supply strap tables of the integration notes from a hand-off's LEF |
+| `make power-breakdown` | Each level's sign-off power by group, with the workload's clock gate and SRAM activity; `make power-breakdown-bad` shows its sum check failing |
+| `python3 scripts/compare_builds.py A B` | Two build folders compared stage by stage by SHA-256, streams also without their header dates |
 
 `build/` holds every generated file. It may be a link to a cache folder, and
 `make signoff` rebuilds it from committed files alone.
