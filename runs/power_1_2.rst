@@ -114,3 +114,28 @@ Reading
 - So SRAM accesses, hold delay cells and logic sizing together cannot give
   the 10%; the clock tree's cell sizes, its delay buffers and the
   free-running registers can.
+
+Tree-stage trial ``part_power_trial_1``
+---------------------------------------
+
+One partition tree stage from the placed database of ``release_1_2``, in a
+separate work tree and build folder, with two settings changed in the
+partition's flow settings: the clock buffer list without ``sg13g2_buf_16``
+(``sg13g2_buf_2``, ``_4`` and ``_8``), and a leaf cluster size of 16 in place of
+8. The tree builder's buffer counts came out the same as in the release run
+(the same ``CTS-0018`` lines), so the cluster size had no effect and the
+difference comes from the buffer list. The clock network's power was
+estimated on the tree stage's database at ``typ_1p20V_25C`` with placement
+parasitics and OpenROAD's default activity, which lets every gated clock
+toggle, so only the ratio of the two figures means anything::
+
+    release_1_2 5_cts:        probe: clock network 910 cells (479 sg13g2_buf_16), 7.669 mW
+    part_power_trial_1 5_cts: probe: clock network 958 cells (9 sg13g2_buf_16), 5.482 mW
+    release_1_2:        cts: clk_router round 3, mean 1.650 ns, late end 1.791 ns, 0 of 334 leaves delayed
+    part_power_trial_1: cts: clk_router round 4, mean 1.669 ns, late end 1.854 ns, 0 of 334 leaves delayed
+    release_1_2:        cts: WNS 0.735 ns, TNS 0.000 ns, hold 0.014 ns at slow_1p08V_125C_eol and fast_1p32V_m40C_eol
+    part_power_trial_1: cts: WNS 0.803 ns, TNS 0.000 ns, hold -0.001 ns at slow_1p08V_125C_eol and fast_1p32V_m40C_eol
+
+The estimate falls by 29% with the late end 0.06 ns later. The trial was not
+routed, and no sign-off, skew or power figure of it exists; it is a lead for
+the first judged power run, not a result.
