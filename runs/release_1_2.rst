@@ -70,7 +70,7 @@ Release bars, partition::
     note: all: 86.7% by the design's own bench alone, which is what binds at a release
     note: survivor 9 (all): rtl/psr_clock_gate.sv:9: u_clu_tx.g_out_ring[0].u_entry_gate.clk inverted at pin CLK of u_cfg.u_rev_gate.u_cell
 
-Release bars, top: TOP_RELEASE_RESULT
+Release bars, top: ``signoff run --release`` was still running when this record was first committed; its result is entered below in the section Release bars of the top.
 
 Worst paths at ``slow_1p08V_125C_eol`` in mode ``func`` (``scripts/port_budget.sh``)::
 
