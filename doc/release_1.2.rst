@@ -82,7 +82,8 @@ Hand-off
 ``make handoff`` built every view of both levels from the release data,
 ``make handoff-bad`` saw the view check fail on an empty, a missing and a
 foreign view, and ``make handoff-check`` passed on the result. The manifest
-names the release commit and a clean tree. New in this release, each level
+names the release commit, f2ecdcc, and a clean tree; its sources are the
+release clone's build folder. New in this release, each level
 has Liberty models of mode ``shift`` beside those of mode ``func``
 (``lib/LEVEL_shift_CORNER.lib``); the top's shift models read the
 partition's. The integration notes give the port budgets with the worst

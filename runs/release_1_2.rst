@@ -22,7 +22,9 @@ What was run
 - ``scripts/compare_builds.py`` between the clone's build folder and the build
   folder of runs ``part_final_11`` and ``top_final_12``.
 - ``make handoff``, ``make handoff-bad`` and ``make handoff-check`` in the
-  clone, at the release commit.
+  clone at commit 938def0, and again in the working checkout at the release
+  commit f2ecdcc with a clean tree, reading the clone's build folder
+  (``HANDOFF_BUILD``). Both wrote 82 files.
 - ``scripts/port_budget.sh``, ``scripts/lef_tables.py``,
   ``scripts/budget_table.py`` and ``scripts/levels_table.py`` for the
   integration notes' tables.
@@ -109,7 +111,13 @@ Hand-off
 ``make handoff`` wrote 82 files: both levels' GDS, LEF, netlists with and
 without supplies, synthesized netlists, five SPEF, ten effective SDC files,
 five Liberty models of mode ``func`` and five of mode ``shift`` each, and the
-trunk reports. The manifest gives ``tree clean`` and, for each level, that
+trunk reports. The manifest of the hand-off at the release commit begins::
+
+    commit	f2ecdcc515b097ab425b3f3263df23844b4daf96
+    tree	clean
+    sources	/var/cache/pelister-sr/rel12/main/build, sign-off results from /var/cache/pelister-sr/rel12/main/build/signoff
+
+and gives, for each level, that
 every build and constraint file that sign-off read agrees by SHA-256 and that
 all 18 figures of ``runs/signoff.csv`` agree with the report. ``make
 handoff-bad``::
