@@ -34,8 +34,8 @@ Results
      - PASS, 29 checks passed
      - PASS, 30 checks passed
    * - ``signoff run --release``
-     - PASS, 30 checks passed, lock included
-     - see the run record ``release_1_2``
+     - PASS, 30 checks passed, lock and record included
+     - PASS, 31 checks passed, lock and record included
    * - Setup at ``slow_1p08V_125C_eol`` (ns)
      - +0.087
      - +0.153

@@ -72,7 +72,16 @@ Release bars, partition::
     note: all: 86.7% by the design's own bench alone, which is what binds at a release
     note: survivor 9 (all): rtl/psr_clock_gate.sv:9: u_clu_tx.g_out_ring[0].u_entry_gate.clk inverted at pin CLK of u_cfg.u_rev_gate.u_cell
 
-Release bars, top: ``signoff run --release`` was still running when this record was first committed; its result is entered below in the section Release bars of the top.
+Release bars, top (started 14:27, ended 15:27 beside other runs)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  coverage     3 of 3 items passed, 2932 s
+    PASS  mutants      2 of 2 items passed, 3273 s
+    note: survivor 5 (all): rtl/psr_part_bist.sv:45: u_part1.u_bist.port is never reset
+    note: survivor 23 (all): rtl/psr_lookup.sv:85: 'rx_type == TYPE_SPIKE' stuck at 1 in 'issue && rx_type == TYPE_SPIKE', in the logic of u_part3.u_lookup.fwd_men
+    note: survivor 29 (all): rtl/psr_part_cfg.sv:134: u_part0.u_cfg.register_write stuck at 0 in 'register_write && index == INDEX_MARKER_ERR', in the logic of u_part0.u_cfg.marker_clear
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS psr_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 Worst paths at ``slow_1p08V_125C_eol`` in mode ``func`` (``scripts/port_budget.sh``)::
 
