@@ -136,6 +136,12 @@ toggle, so only the ratio of the two figures means anything::
     release_1_2:        cts: WNS 0.735 ns, TNS 0.000 ns, hold 0.014 ns at slow_1p08V_125C_eol and fast_1p32V_m40C_eol
     part_power_trial_1: cts: WNS 0.803 ns, TNS 0.000 ns, hold -0.001 ns at slow_1p08V_125C_eol and fast_1p32V_m40C_eol
 
-The estimate falls by 29% with the late end 0.06 ns later. The trial was not
-routed, and no sign-off, skew or power figure of it exists; it is a lead for
-the first judged power run, not a result.
+The estimate falls by 29% with the late end 0.06 ns later. The trial was then
+routed with the release flow's route stage::
+
+    release_1_2:        route: WNS 0.024 ns, TNS 0.000 ns, hold -0.276 ns at slow_1p08V_125C_eol and fast_1p32V_m40C_eol
+    part_power_trial_1: route: WNS -0.115 ns, TNS -0.210 ns, hold -0.380 ns at slow_1p08V_125C_eol and fast_1p32V_m40C_eol
+
+so the smaller tree buffers cost setup and hold at the route stage, which the
+routed ECO would have to recover. No sign-off, skew or power figure of the
+trial exists; it is a lead for the first judged power run, not a result.
