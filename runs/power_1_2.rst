@@ -142,6 +142,19 @@ routed with the release flow's route stage::
     release_1_2:        route: WNS 0.024 ns, TNS 0.000 ns, hold -0.276 ns at slow_1p08V_125C_eol and fast_1p32V_m40C_eol
     part_power_trial_1: route: WNS -0.115 ns, TNS -0.210 ns, hold -0.380 ns at slow_1p08V_125C_eol and fast_1p32V_m40C_eol
 
-so the smaller tree buffers cost setup and hold at the route stage, which the
-routed ECO would have to recover. No sign-off, skew or power figure of the
-trial exists; it is a lead for the first judged power run, not a result.
+so the smaller tree buffers cost setup and hold at the route stage. The routed
+ECO and final stage then ran too (same probe, placement parasitics, default
+activity, on each final database)::
+
+    release_1_2 6_final:        probe: clock network 981 cells (483 sg13g2_buf_16), 7.891 mW
+    part_power_trial_1 6_final: probe: clock network 1654 cells (9 sg13g2_buf_16), 6.896 mW
+    release_1_2:        final: 98% of the registers clocked by 1.709 ns, WNS 0.087 ns, hold 0.222 ns
+    part_power_trial_1: final: 98% of the registers clocked by 1.998 ns, WNS 0.005 ns, hold 0.282 ns
+
+The ECO added about 670 clock cells to the trial, and the estimate's saving
+fell from 29% at the tree stage to 13%. The registers came 0.29 ns later,
+which would move the top's late end, and the setup slack fell to 5 ps, under
+the power goal's floor of 0.05 ns. The buffer list alone is therefore not the
+change to make. The next attempt should size the tree's upper levels and
+leaves apart, and hold the latency that the top expects. No sign-off, skew or
+power figure of the trial exists.
