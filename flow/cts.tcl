@@ -561,6 +561,29 @@ read_sdc flow/$level.sdc
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
+# Take each tree buffer of the largest size that drives less than clock_downsize_load down to clock_downsize_cell,
+# ahead of the leaf balance, which then evens out the small change in delay. The tree builder takes the largest cell
+# of the buffer list for nearly every tree buffer, light loads too: in the tree stage of run release_1_2, 390 of the
+# partition's 479 sg13g2_buf_16 drove under 60 fF, and the full-rate ones drew 3.3 of its 5.7 mW on the workload
+# run (run record power_1_2). At the aged slow corner a sg13g2_buf_8 is 13 ps slower at 40 fF and 24 ps at 80 fF,
+# and it halves the load on its driver.
+if {[info exists clock_downsize_load]} {
+    set downsized 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(clkbuf|delaybuf|clock_split|clock_side|clock_crossing)} [$inst getName]]} continue
+        if {[[$inst getMaster] getName] ne [lindex $clock_buffers end]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL"} continue
+        if {[[get_nets [$net getName]] capacitance [sta::cmd_scene] max] > $clock_downsize_load * 1e-12} continue
+        replace_cell [$inst getName] $clock_downsize_cell
+        incr downsized
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    puts "cts: $downsized tree buffers under [format %.0f [expr {$clock_downsize_load * 1e3}]] fF taken to $clock_downsize_cell"
+}
+
 # Delay every early leaf toward the late end of its clock's register arrivals, one buffer a round, until every
 # leaf lies within leaf_balance_window of the arrival that 98% of the registers reach. The buffer takes only the
 # loads that end on the leaf (leaf_loads). The tree builder balances

@@ -43,6 +43,12 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# Power recovery: the workload run's power at most 10% under release 1.2's 40.98 mW (run top_final_12), the
+# partitions counted at their own runs' figures
+[[goal]]
+figure = "power_mw"
+max = 36.88
+
 [[mode]]
 name = "func"
 sdc = ["flow/psr_top.sdc"]

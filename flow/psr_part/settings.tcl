@@ -79,6 +79,10 @@ set trunk_min_segment 5.0
 set clock_layers Metal4-Metal5
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set leaf_cluster_size 8
+# Tree buffers of the largest size that drive less than this load in pF, at the aged slow corner on placement
+# estimates, are taken down to this cell after the tree is built (flow/cts.tcl)
+set clock_downsize_cell sg13g2_buf_8
+set clock_downsize_load 0.08
 set leaf_cluster_diameter 60
 set root_buffer_distance 100
 set sram_clock_cell sg13g2_buf_8
