@@ -138,6 +138,17 @@ proc early_srams {} {
     }
     return $early
 }
+# The worst setup slack of the paths that the cells of a leaf's loads launch, in ns
+proc launch_slack {loads} {
+    set worst 1e9
+    foreach pin $loads {
+        foreach output [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter direction==output] {
+            set slack [get_property $output slack_max]
+            if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+        }
+    }
+    return $worst
+}
 proc misses {} {
     lassign [sram_pin_misses] inputs outputs
     set counts [dict create slew [sta::max_slew_violation_count] load [sta::max_capacitance_violation_count] \
@@ -231,6 +242,7 @@ for {set round 1} {$round <= $eco_rounds && [total $best_counts]} {incr round} {
     # 0.18 ns early and 0.40 ns late on the routed wires in run part_trial_3, against its 0.3 ns window.
     set delayed 0
     set delay_buffers 0
+    set held_leaves 0
     if {[info exists eco_leaf_window]} {
         # Only the loads that end on the leaf go behind the chain: a register that hangs on an inner net of the tree
         # shares it with tree buffers, whose branches would be delayed with it
@@ -241,6 +253,19 @@ for {set round 1} {$round <= $eco_rounds && [total $best_counts]} {incr round} {
             set count [expr {max(1, min($eco_leaf_stages, round(($gap - $eco_leaf_window / 2) / $eco_leaf_step)))}]
             set location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] {dbu $value}]
             set loads [leaf_loads $net]
+            # A leaf whose cells launch a path with little setup slack is delayed only as far as that slack allows,
+            # keeping eco_leaf_setup_slack, where the level sets it
+            if {[info exists eco_leaf_setup_slack]} {
+                set slack [launch_slack $loads]
+                set allowed [expr {int(floor(($slack - $eco_leaf_setup_slack) / $eco_leaf_step))}]
+                if {$allowed < $count} {
+                    puts [format "eco: %s launches a path with %.3f ns of setup slack, %d of %d delay buffers" \
+                        $name $slack [expr {max(0, $allowed)}] $count]
+                    incr held_leaves
+                    if {$allowed <= 0} continue
+                    set count $allowed
+                }
+            }
             for {set stage 0} {$stage < $count} {incr stage} {
                 insert_buffer -net $net -buffer_cell [lindex $clock_buffers 1] -load_pins $loads -location $location \
                     -buffer_name clock_eco_delay_${round}_${delayed}_$stage -net_name clock_eco_delay_net_${round}_${delayed}_$stage
@@ -263,7 +288,7 @@ for {set round 1} {$round <= $eco_rounds && [total $best_counts]} {incr round} {
             }
             puts [format "eco: %s led its earliest read register by %.3f ns, %d buffers more" $name $lead $count]
         }
-        puts "eco: round $round, $delayed early leaves delayed, $delay_buffers delay buffers"
+        puts "eco: round $round, $delayed early leaves delayed, $delay_buffers delay buffers, $held_leaves held back for setup"
     }
 
     # Stop at a round whose repair fails, and keep the best round saved before it. The top's repair stopped in a

@@ -25,3 +25,9 @@ set eco_rounds 4
 set eco_leaf_window 0.2
 set eco_leaf_step 0.13
 set eco_leaf_stages 3
+
+# A leaf whose registers launch a path with less setup slack than a delay buffer and this much more is delayed
+# only as far as its slack allows (flow/eco.tcl). With the tree buffers taken down to sg13g2_buf_8, the ECO put a
+# buffer of 0.21 ns in front of a leaf of the trace read gates that launches the decay stage, whose slack fell
+# from 0.21 to 0.00 ns in run part_power_trial_2.
+set eco_leaf_setup_slack 0.15
