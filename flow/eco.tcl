@@ -11,7 +11,8 @@ load_stage $build/6_route.odb
 set_layer_rc -layer TopMetal1 -resistance 1.28E-05 -capacitance 1.10E-04
 set block [ord::get_db_block]
 proc dbu {value} { return [ord::dbu_to_microns $value] }
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set eco_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use $eco_dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
 set_false_path -setup -from [get_ports scan_en]
 foreach {layer adjustment} $route_adjustments {
@@ -149,6 +150,19 @@ proc launch_slack {loads} {
     }
     return $worst
 }
+# Pins over eco_data_pin_slew on the wires last extracted, where the level sets it and any pin is over the slew
+# limit. The repair judges slews on the global routes, which read lower: in run part_power_trial_2 one net's
+# driver and load stayed at 1.002 and 1.004 ns on the extracted wires through three rounds, and sign-off failed
+# both against its 1 ns limit.
+proc data_pin_misses {} {
+    if {![info exists ::eco_data_pin_slew] || ![sta::max_slew_violation_count]} { return {} }
+    set pins {}
+    foreach pin [get_pins -hierarchical *] {
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && $slew > $::eco_data_pin_slew} { lappend pins $pin }
+    }
+    return $pins
+}
 proc misses {} {
     lassign [sram_pin_misses] inputs outputs
     set counts [dict create slew [sta::max_slew_violation_count] load [sta::max_capacitance_violation_count] \
@@ -214,6 +228,7 @@ for {set round 1} {$round <= $eco_rounds && [total $best_counts]} {incr round} {
     # Find the SRAM pins and clock pins over their thresholds before any edit
     lassign [sram_pin_misses] sram_inputs sram_outputs
     set slow_clock_pins [clock_pin_misses]
+    set slow_data_pins [data_pin_misses]
 
     # Repair on the extracted parasitics, with margins for sign-off's wider RC spread
     remove_fillers
@@ -319,6 +334,36 @@ for {set round 1} {$round <= $eco_rounds && [total $best_counts]} {incr round} {
         incr macro_pin_index
     }
 
+    # Take the driver of each pin found over eco_data_pin_slew to the next larger size of its cell, once a round
+    set strengthened 0
+    set handled {}
+    foreach pin $slow_data_pins {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        set driver [get_pins -quiet -of_objects $net -filter direction==output]
+        if {[llength $driver] != 1} continue
+        set cell [get_cells -quiet -of_objects $driver]
+        if {$cell eq "" || [get_full_name $cell] in $handled} continue
+        lappend handled [get_full_name $cell]
+        set master [get_property $cell ref_name]
+        if {![regexp {^(.*)_([0-9]+)$} $master -> base size]} continue
+        set stronger {}
+        foreach lib_cell [get_lib_cells -quiet */${base}_*] {
+            set name [get_name $lib_cell]
+            if {$name in $eco_dont_use || ![regexp {_([0-9]+)$} $name -> other] || $name ne "${base}_$other"} continue
+            if {$other > $size} { lappend stronger [list $other $name] }
+        }
+        if {![llength $stronger]} {
+            puts "eco: [get_full_name $cell] ($master) has no larger size for [get_full_name $pin]"
+            continue
+        }
+        set next [lindex [lsort -integer -index 0 $stronger] 0 1]
+        replace_cell [get_full_name $cell] $next
+        puts [format "eco: %s from %s to %s for %s at %.3f ns" [get_full_name $cell] $master $next [get_full_name $pin] \
+            [get_property $pin slew_max]]
+        incr strengthened
+    }
+
     # Strengthen the clock buffer in front of each clock pin found over its threshold, or split the loads of a
     # buffer that is already the strongest
     # Each driver is treated once a round, for the first of its pins over the threshold: a second pin of the same
@@ -395,7 +440,8 @@ for {set round 1} {$round <= $eco_rounds && [total $best_counts]} {incr round} {
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     puts "eco: round $round, [llength $sram_inputs] SRAM inputs and [llength $sram_outputs] outputs buffered,\
-        $upsized clock drivers strengthened or split, [dict size $touched] nets rerouted"
+        $upsized clock drivers strengthened or split, $strengthened drivers of slow pins strengthened,\
+        [dict size $touched] nets rerouted"
     global_route -end_incremental -congestion_report_file $build/logs/6_eco_congestion.rpt -allow_congestion
 
     # Route the changes, fill and connect the supplies

@@ -31,3 +31,7 @@ set eco_leaf_stages 3
 # buffer of 0.21 ns in front of a leaf of the trace read gates that launches the decay stage, whose slack fell
 # from 0.21 to 0.00 ns in run part_power_trial_2.
 set eco_leaf_setup_slack 0.15
+
+# Pins over this slew in ns at the aged slow corner, on the extracted wires, get their driver's next larger size in
+# the next round, once any pin is over the 1 ns limit (flow/eco.tcl)
+set eco_data_pin_slew 0.95

@@ -44,3 +44,7 @@ set eco_sram_clock_lead 0.15
 # End points within this of a setup miss on the ECO's wires get their hold delay cells shortened in the trim stage
 # (flow/trim.tcl). The ECO read the worst chip-link input path 0.07 ns better than sign-off in run top_final_12.
 set trim_setup_margin 0.1
+
+# Pins over this slew in ns at the aged slow corner, on the extracted wires, get their driver's next larger size in
+# the next round, once any pin is over the 1 ns limit (flow/eco.tcl)
+set eco_data_pin_slew 0.95
