@@ -20,11 +20,18 @@ foreach {layer adjustment} $route_adjustments {
 }
 
 # Time the routed wires, extracted in a session of their own, slow with the maximum and fast with the minimum RC
+# The constraints are read again on those wires: each port budget refers to the register nearest the mean clock
+# arrival, chosen when the constraints are read, as sign-off chooses it on the final wires. Chosen once, at the
+# start of the session before any wires were read, it made the ECO read the top's chip-link input path from
+# chiplink_out_ready at +0.048 ns where a fresh session on the same database and wires read -0.021 ns, with one
+# corner loaded or both, and +0.05 ns given the ECO's register (run top_final_12).
 proc time_routed_wires {name} {
-    global build psr_corners
+    global build psr_corners level
     foreach corner $psr_corners {
         read_spef -corner $corner $build/${name}_[expr {[string match slow* $corner] ? "max" : "min"}].spef
     }
+    read_sdc flow/$level.sdc
+    set_false_path -setup -from [get_ports scan_en]
 }
 time_routed_wires 6_route
 report_check_types -max_slew -max_capacitance -max_fanout -violators

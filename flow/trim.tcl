@@ -1,10 +1,14 @@
 # Setup trim on the routed ECO database
 #
-# Sign-off times one corner a session, while the routed ECO times both aged corners in one. On the top of run
-# top_final_12 the ECO read the chip-link input path from chiplink_out_ready +0.048 ns, and sign-off -0.026 ns. On
-# each end point within trim_setup_margin of a setup miss, this stage shortens the hold delay cells on the worst
-# path one size at a time, as long as every hold path through the cell keeps eco_hold_margin at both aged
-# corners, then routes the changed nets again.
+# On the top of run top_final_12 the routed ECO read the chip-link input path from chiplink_out_ready at
+# +0.048 ns, and sign-off at -0.026 ns. The cause was not the two corners in one session (a fresh session on the
+# ECO's database and wires read -0.021 ns with one corner loaded or both) but the port budgets. Each refers to
+# the register nearest the mean clock arrival, and the ECO chose it once, when it first read the constraints on
+# the routed database before any wires were read; given that register, a fresh session read +0.05 ns. The ECO
+# now reads the constraints again on each round's wires (flow/eco.tcl). This
+# stage stays as a guard on the setup margin: on each end point within trim_setup_margin of a setup miss, it
+# shortens the hold delay cells on the worst path one size at a time, as long as every hold path through the cell
+# keeps eco_hold_margin at both aged corners, then routes the changed nets again.
 
 set clock_tree_built 1
 set psr_corners {slow_1p08V_125C_eol fast_1p32V_m40C_eol}
@@ -21,6 +25,9 @@ foreach {layer adjustment} $route_adjustments {
 foreach corner $psr_corners {
     read_spef -corner $corner $build/6_eco_[expr {[string match slow* $corner] ? "max" : "min"}].spef
 }
+# Choose the port budgets' reference registers on these wires, as sign-off does (flow/eco.tcl)
+read_sdc flow/$level.sdc
+set_false_path -setup -from [get_ports scan_en]
 set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 puts [format "trim: WNS %.3f ns, hold %.3f ns on the ECO's wires" [sta::worst_slack -max] [sta::worst_slack -min]]
 
