@@ -1,0 +1,164 @@
+power_1_3
+=========
+
+Power recovery, first attempt, 2026-12-24: the clock tree's largest buffers
+taken down where they drive light loads, and the ECO changes that the trials
+of that showed to be needed. The breakdown before the change is run record
+``power_1_2``.
+
+The change
+----------
+
+The breakdown of release 1.2 put 18.96 of the router's 40.98 mW in clock tree
+buffers, nearly all ``sg13g2_buf_16``. The tree stage's own database of the
+partition (release 1.2) shows why: the tree builder takes the largest cell of
+the buffer list for almost every tree buffer, light loads too. Load of each
+tree buffer at ``slow_1p08V_125C_eol`` on placement estimates, 20 fF bins
+(``5_cts.odb`` of ``release_1_2``)::
+
+    probe: sg13g2_buf_16 0 fF+ 146
+    probe: sg13g2_buf_16 20 fF+ 146
+    probe: sg13g2_buf_16 40 fF+ 98
+    probe: sg13g2_buf_16 60 fF+ 28
+    probe: sg13g2_buf_16 80 fF+ 33
+    probe: sg13g2_buf_16 100 fF+ 2
+    probe: sg13g2_buf_16 140 fF+ 3
+    probe: sg13g2_buf_16 160 fF+ 16
+    probe: sg13g2_buf_16 180 fF+ 5
+    probe: sg13g2_buf_16 200 fF+ 1
+    probe: sg13g2_buf_16 220 fF+ 1
+
+From the kit's Liberty at ``slow_1p08V_125C`` (input slew 0.15 ns), a
+``sg13g2_buf_8`` is 13 ps slower than a ``sg13g2_buf_16`` at 40 fF and 24 ps
+at 80 fF, draws half its internal power, and has half its input capacitance
+(8.0 against 15.9 fF), which speeds the buffer that drives it::
+
+    sg13g2_buf_8  20fF d0.162 s0.042 | 40fF d0.175 s0.056 | 80fF d0.199 s0.085 | 150fF d0.242 s0.135
+    sg13g2_buf_16 20fF d0.156 s0.035 | 40fF d0.162 s0.042 | 80fF d0.175 s0.057 | 150fF d0.196 s0.082
+
+So the tree stage (``flow/cts.tcl``) now takes each ``sg13g2_buf_16`` tree
+buffer that drives less than 80 fF (``clock_downsize_load``) down to
+``sg13g2_buf_8`` (``clock_downsize_cell``) before the leaf balance, which
+evens out the change in delay. Trunk, tap, leg and root buffers keep their
+size. Both levels set it.
+
+Tree-stage estimate
+-------------------
+
+``scripts/clock_power_estimate.tcl`` (new) gives the clock network's power
+on a stage's database at ``typ_1p20V_25C`` with placement parasitics and the
+workload activity of a sign-off run (``activity/activity.tcl``); new cells
+take the activity propagated from their inputs. On the final database of
+release 1.2's partition it gave 3.691 mW against sign-off's 3.71 mW for the
+clock network. On the tree stage of the release and of the trial
+``part_power_trial_2`` and ``top_power_trial_1`` (each from the release's
+placed database, in a separate work tree; the top on the release's partition
+views), with the activity of ``release_1_2``::
+
+    psr_part release_1_2:        estimate: clock network 910 cells (479 sg13g2_buf_16), 3.640 mW; every cell 5.547 mW
+    psr_part part_power_trial_2: estimate: clock network 923 cells (69 sg13g2_buf_16), 2.493 mW; every cell 4.398 mW
+    psr_top release_1_2:         estimate: 5_cts.odb clock network 2328 cells, 10.808 mW; every cell 17.213 mW
+    psr_top top_power_trial_1:   estimate: 5_cts.odb clock network 2351 cells, 7.564 mW; every cell 13.955 mW
+
+The tree stage's own lines::
+
+    psr_part release_1_2:        cts: clk_router round 3, mean 1.650 ns, late end 1.791 ns, 0 of 334 leaves delayed
+    psr_part part_power_trial_2: cts: 410 tree buffers under 80 fF taken to sg13g2_buf_8
+    psr_part part_power_trial_2: cts: clk_router round 3, mean 1.623 ns, late end 1.778 ns, 0 of 334 leaves delayed
+    psr_part release_1_2:        cts: WNS 0.735 ns, TNS 0.000 ns, hold 0.014 ns at slow_1p08V_125C_eol and fast_1p32V_m40C_eol
+    psr_part part_power_trial_2: cts: WNS 0.778 ns, TNS 0.000 ns, hold 0.015 ns at slow_1p08V_125C_eol and fast_1p32V_m40C_eol
+    psr_top release_1_2:         cts: clk_router round 5, mean 2.419 ns, late end 2.648 ns, 6 of 1116 leaves delayed
+    psr_top top_power_trial_1:   cts: 1365 tree buffers under 80 fF taken to sg13g2_buf_8
+    psr_top top_power_trial_1:   cts: clk_router round 5, mean 2.431 ns, late end 2.650 ns, 6 of 1116 leaves delayed
+    psr_top release_1_2:         cts: WNS 0.008 ns, TNS 0.000 ns, hold -0.473 ns at slow_1p08V_125C_eol and fast_1p32V_m40C_eol
+    psr_top top_power_trial_1:   cts: WNS 0.056 ns, TNS 0.000 ns, hold 0.029 ns at slow_1p08V_125C_eol and fast_1p32V_m40C_eol
+
+The late ends stay within 0.013 ns of the release's, so the latency that the
+top expects from the partition holds. The estimate falls by 1.15 mW in the
+partition (4.6 mW for the four) and 3.24 mW in the top's own network, against
+the 4.1 mW that the goal asks.
+
+Route stage of the trials::
+
+    psr_part release_1_2:        route: global route WNS -0.310 ns, TNS -0.439 ns, hold -0.125 ns
+    psr_part part_power_trial_2: route: global route WNS -0.534 ns, TNS -0.534 ns, hold -0.080 ns
+    psr_part release_1_2:        route: WNS 0.024 ns, TNS 0.000 ns, hold -0.276 ns at slow_1p08V_125C_eol and fast_1p32V_m40C_eol
+    psr_part part_power_trial_2: route: WNS -0.115 ns, TNS -0.115 ns, hold -0.223 ns at slow_1p08V_125C_eol and fast_1p32V_m40C_eol
+    psr_top release_1_2:         route: WNS -0.666 ns, TNS -1.498 ns, hold -0.462 ns at slow_1p08V_125C_eol and fast_1p32V_m40C_eol
+    psr_top top_power_trial_1:   route: WNS -0.331 ns, TNS -0.672 ns, hold -0.506 ns at slow_1p08V_125C_eol and fast_1p32V_m40C_eol
+
+The partition's one miss is the trace unit's decay stage
+(``u_trace.decayed_sum[3]``), which the routed ECO repairs in the release too.
+
+Partition ECO trials
+--------------------
+
+The routed ECO and final stage of ``part_power_trial_2`` ran three times on
+the same routed database.
+
+1. With the release's ECO: the final stage read WNS 0.000 ns on
+   ``u_trace.decayed_sum[3]``. The ECO's leaf balance had put a
+   ``sg13g2_buf_4`` (0.209 ns) in front of the leaf of the trace read gate
+   ``u_trace.g_read[1]`` that launches the path, since the leaf came more than
+   0.2 ns before the late end. Launch and capture clock arrivals on the path
+   (``report_checks -format full_clock_expanded`` on each final database,
+   ECO wires, maximum RC)::
+
+       release_1_2:        launch 1.716 ns (g_read[0] leaf), capture 10.054 - 8.5 = 1.554 ns, slack 0.087 ns
+       part_power_trial_2: launch 1.814 ns (g_read[1] leaf, after clock_eco_delay_2_12_06787), capture 1.500 ns, slack 0.000 ns
+
+   The ECO now delays a leaf whose cells launch a path with little setup
+   slack only as far as the slack allows, keeping ``eco_leaf_setup_slack``
+   (0.15 ns, set in the partition only; the top balances as before).
+2. With that change: the ECO kept its third round at WNS 0.135 ns and hold
+   0.100 ns, and the final stage read WNS 0.126 ns. Two pins of one net
+   stayed over the slew limit on the extracted wires through three rounds,
+   since the repair judges slews on the global routes. Sign-off's timing
+   checks on that database (``signoff run --only
+   parasitics,electrical,slack``)::
+
+       FAIL  electrical   27 of 31 items passed, 48 s
+               fail slew/func/slow_1p08V_125C: 2 pins over; worst crossing_buffer_106148/A 1.004 ns (at most 1), _09758_/Y 1.002 ns (at most 1)
+       PASS  slack        65 of 65 items passed, 49 s
+       figures: period_ns=8.5 setup_slack_ns=0.12567 hold_slack_ns=0.076155
+
+   The ECO now takes the driver of each pin over 0.95 ns on the extracted
+   wires (``eco_data_pin_slew``, both levels) to the next larger size of its
+   cell, once any pin is over the limit.
+3. With that change and the constraints read again on each round's wires
+   (below): running when this record was first written.
+
+The ECO's reading of the chip-link path
+---------------------------------------
+
+Release 1.2's known weakness: the routed ECO read the top's chip-link input
+path from ``chiplink_out_ready`` 0.07 ns more optimistic than sign-off, and a
+trim stage shortened hold delay cells to cover it. On the top's ECO database
+of ``top_final_12`` with its own wires (separate sessions, the same database
+and SPEF files)::
+
+    one corner loaded (slow_1p08V_125C_eol), constraints read before the wires:  WNS -0.021 ns
+    both aged corners loaded, as the ECO does:                                   WNS -0.021 ns
+    both corners, the routed wires read first and then the ECO's:                WNS -0.021 ns
+    constraints read again on the ECO's wires:                                   u_chiplink.out_buffer_data[61] -0.02 ns
+    given the reference register chosen on the routed database without wires:    u_chiplink.out_buffer_data[61] 0.05 ns
+    given the reference register chosen on the routed wires:                     u_chiplink.out_buffer_data[61] 0.02 ns
+
+The ECO itself read +0.048 ns at its last round. Each port budget refers to
+the register nearest the mean clock arrival (``-reference_pin``), which is
+chosen when the constraints are read; the ECO read them once, at the start of
+its session, before any wires. So the cause was the budgets' reference
+register, not the corners in one session. The ECO and the trim stage now
+read the constraints again on each round's wires. The trim stage stays as a
+guard on the setup margin; its header says so.
+
+Skipped, with the reason from the breakdown of ``power_1_2``: SRAM accesses
+(0.36 mW in a partition, 0.01 mW at the top), hold delay cells (0.013 and
+0.031 mW) and the sizing of other logic (0.27 and 0.25 mW) together cannot
+give the 4.1 mW.
+
+Release run
+-----------
+
+Running when this record was first written: a clean clone of commit 61cf610
+beside the locked copy, ``make -j2 signoff CORES=6``.
