@@ -126,7 +126,32 @@ the same routed database.
    wires (``eco_data_pin_slew``, both levels) to the next larger size of its
    cell, once any pin is over the limit.
 3. With that change and the constraints read again on each round's wires
-   (below): running when this record was first written.
+   (below): the ECO kept its third round, with four leaves held back for
+   setup, and the final stage read WNS 0.139 ns and hold 0.329 ns::
+
+       eco: round 1, 61 early leaves delayed, 89 delay buffers, 1 held back for setup
+       eco: round 1, 0 SRAM inputs and 0 outputs buffered, 6 clock drivers strengthened or split, 16 drivers of slow pins strengthened, 994 nets rerouted
+       eco: round 3, 0 router markers: slew 0, load 0, fanout 0, setup 0, hold 0, sram 0, clock 0, skew 4; WNS 0.139 ns, hold 0.101 ns
+       final: 98% of the registers clocked by 1.738 ns, written to build/psr_part/clock_late_end.tcl
+       final: WNS 0.139 ns, TNS 0.000 ns, hold 0.329 ns at slow_1p08V_125C_eol
+
+   Sign-off's timing and clock checks on that database (``signoff run --only
+   parasitics,electrical,slack,clocks``)::
+
+       PASS  electrical   31 of 31 items passed, 55 s
+       PASS  parasitics   5 of 5 items passed, 56 s
+       PASS  slack        65 of 65 items passed, 56 s
+       PASS  clocks       14 of 14 items passed, 113 s
+       figures: period_ns=8.5 setup_slack_ns=0.13867 hold_slack_ns=0.10181
+       clock_skew_ns 0.246, port_skew_ns 0.103, clock_slew_ps 117.7 (report.json)
+
+   The estimate on its final database, with release 1.2's activity, against
+   3.691 mW on release 1.2's final database::
+
+       estimate: 6_final.odb clock network 1045 cells, 2.565 mW; every cell 4.520 mW
+
+   This is the partition that the release run below builds from the same
+   commit.
 
 The ECO's reading of the chip-link path
 ---------------------------------------
