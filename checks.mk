@@ -137,3 +137,7 @@ power-breakdown-bad:
 	else \
 		cat build/power_bad.log; echo "power: the shortened instance table failed with another message"; exit 1; \
 	fi; rm -rf build/power_bad build/power_bad.log
+
+# SRAM reads on the workload bench against the reads whose data is used, with a monitor bound into the RTL
+sram-use:
+	scripts/sram_use.sh
