@@ -177,6 +177,33 @@ register, not the corners in one session. The ECO and the trim stage now
 read the constraints again on each round's wires. The trim stage stays as a
 guard on the setup margin; its header says so.
 
+SRAM reads whose data is used
+-----------------------------
+
+``make sram-use`` (``scripts/sram_use.sh`` with the monitor
+``tb/psr_sram_use_monitor.sv``, bound into the RTL so that the locked bench
+stays unchanged) runs the bench test ``workload`` over the whole run, 14,276
+router cycles, and counts each macro port's reads, the reads that the
+register behind the macro loads, and those whose data is then used. A read
+is discarded where the looked-up word is dropped for an empty mask, or where
+a forwarded result replaces the trace read. Every read is loaded. Partition
+0 and the top (the other partitions read within 1% of these rates)::
+
+    sram_use: u_chiplink.u_inbound_map port A cycles 14276 reads 120 (0.0084 per cycle) loaded 120 used 120 (1.0000 of reads) discarded 0 writes 32 bist 0
+    sram_use: u_chiplink.u_outbound_map port A cycles 14276 reads 383 (0.0268 per cycle) loaded 383 used 383 (1.0000 of reads) discarded 0 writes 84 bist 0
+    sram_use: u_part0.u_lookup.u_fwd_table port A cycles 14276 reads 1442 (0.1010 per cycle) loaded 1442 used 1430 (0.9917 of reads) discarded 12 writes 110 bist 0
+    sram_use: u_part0.u_lookup.u_rev_table port A cycles 14276 reads 55 (0.0039 per cycle) loaded 55 used 55 (1.0000 of reads) discarded 0 writes 32 bist 0
+    sram_use: u_part0.u_trace.u_bank0 port A cycles 14276 reads 1729 (0.1211 per cycle) loaded 1729 used 1698 (0.9821 of reads) discarded 31 writes 0 bist 0
+    sram_use: u_part0.u_trace.u_bank0 port B cycles 14276 reads 0 (0.0000 per cycle) loaded 0 used 0 (- of reads) discarded 0 writes 1981 bist 0
+    sram_use: u_part0.u_trace.u_bank1 port A cycles 14276 reads 1669 (0.1169 per cycle) loaded 1669 used 1654 (0.9910 of reads) discarded 15 writes 0 bist 0
+    sram_use: u_part0.u_trace.u_bank1 port B cycles 14276 reads 0 (0.0000 per cycle) loaded 0 used 0 (- of reads) discarded 0 writes 1921 bist 0
+
+Across all ports 94.4% (the reverse table of partition 1) to 100% of the
+reads are used, so reads whose data is not used cost at most 6% of a
+partition's 0.36 mW of SRAM power. Config reads are counted as used at the unit's answer
+register and not followed to the bus. The workload runs no BIST, so the BIST
+count is untested.
+
 Skipped, with the reason from the breakdown of ``power_1_2``: SRAM accesses
 (0.36 mW in a partition, 0.01 mW at the top), hold delay cells (0.013 and
 0.031 mW) and the sizing of other logic (0.27 and 0.25 mW) together cannot

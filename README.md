@@ -124,6 +124,8 @@ Icarus Verilog (version 13 for the reset simulation of the final netlists), KLay
 | `make port-budget` | Worst arrival, required time and slack of each interface of both levels on their sign-off data (`scripts/budget_table.py` puts them into the integration notes) |
 | `make lef-tables HANDOFF_OUT=DIR RUN=NAME` | Pin and supply strap tables of the integration notes from a hand-off's LEF |
 | `make power-breakdown` | Each level's sign-off power by group, with the workload's clock gate and SRAM activity; `make power-breakdown-bad` shows its sum check failing |
+| `make sram-use` | SRAM reads on the bench test `workload` against the reads whose data is used, with a monitor bound into the RTL |
+| `openroad -exit scripts/clock_power_estimate.tcl` | Clock network power of one stage's database on a sign-off run's workload activity, with placement parasitics (`PSR_LEVEL`, `PSR_CORNER=typ_1p20V_25C`, `ESTIMATE_ODB`, `ESTIMATE_ACTIVITY`) |
 | `python3 scripts/compare_builds.py A B` | Two build folders compared stage by stage by SHA-256, streams also without their header dates |
 
 `build/` holds every generated file. It may be a link to a cache folder, and
