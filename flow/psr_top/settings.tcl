@@ -86,10 +86,10 @@ set strap_leg_clearance 5.0
 set clock_layers Metal5-TopMetal1
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set leaf_cluster_size 8
-# Tree buffers of the largest size that drive less than this load in pF, at the aged slow corner on placement
-# estimates, are taken down to this cell after the tree is built (flow/cts.tcl)
-set clock_downsize_cell sg13g2_buf_8
-set clock_downsize_load 0.08
+# The top's tree buffers keep the tree builder's sizes. Taken down to sg13g2_buf_8 below 80 fF as in the
+# partition, the top's registers reached 98% of their arrivals 0.13 ns later on the routed wires (2.403 against
+# 2.276 ns) while their median moved 0.05 ns, so the ECO delayed 483 leaves, and its reroute took one net round
+# the maps with 3.6 ns of delay (run release_1_3_a).
 set leaf_cluster_diameter 60
 set root_buffer_distance 100
 set sram_clock_cell sg13g2_buf_8
