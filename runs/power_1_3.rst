@@ -209,8 +209,98 @@ Skipped, with the reason from the breakdown of ``power_1_2``: SRAM accesses
 0.031 mW) and the sizing of other logic (0.27 and 0.25 mW) together cannot
 give the 4.1 mW.
 
-Release run
------------
+Release run ``release_1_3_a``
+-----------------------------
 
-Running when this record was first written: a clean clone of commit 61cf610
-beside the locked copy, ``make -j2 signoff CORES=6``.
+A clean clone of commit 61cf610 beside a copy of the locked files, built
+with an empty build folder by ``make -j2 signoff CORES=6`` from 17:22. The
+partition reproduced the third ECO trial exactly (the same ECO and final
+lines) and passed sign-off (29 checks; not applicable: frozen, rebuilt,
+levels, faults, record)::
+
+    figures: bench_fwd_accept_per_kcycle=1000 bench_trace_update_per_kcycle=2000 bench_cycles=14276 bench_fwd_latency_cycles=8 bench_rev_latency_cycles=12 synth_cells=8183 die_area_um2=9.4743e+05 core_area_um2=9.2535e+05 cell_area_um2=2.0798e+05 wire_length_um=1.0417e+06 power_mw=4.5518 period_ns=8.5 setup_slack_ns=0.13867 hold_slack_ns=0.10181 timed_endpoints=8829 exceptions=5 excepted_endpoints=1132 max_delays_ns=24.25
+    SIGNOFF PASS psr_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Partition breakdown (``scripts/power_breakdown.py`` on that sign-off
+folder), against ``power_1_2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - release 1.2 (mW)
+     - ``release_1_3_a`` (mW)
+   * - Clock: tree buffers
+     - 2.765
+     - 1.764
+   * - Clock: delay buffers, tree stage
+     - 0.499
+     - 0.351
+   * - Clock: trunk, taps and legs
+     - 0.283
+     - 0.264
+   * - Clock: clock gates
+     - 0.117
+     - 0.114
+   * - Clock: delay buffers, routed ECO
+     - 0.034
+     - 0.081
+   * - Clock: dummy loads
+     - 0.013
+     - 0.013
+   * - Registers
+     - 1.331
+     - 1.328
+   * - SRAMs
+     - 0.362
+     - 0.362
+   * - Other combinational logic
+     - 0.265
+     - 0.264
+   * - Hold delay cells
+     - 0.013
+     - 0.010
+   * - Total (sign-off ``power_mw``)
+     - 5.682
+     - 4.552
+
+Partition figures beside release 1.2's (sign-off ``report.json``): setup
++0.139 against +0.087 ns, hold +0.102 against +0.100 ns, port register skew
+0.103 against 0.154 ns, clock pin slew 117.7 against 124.7 ps, IR drop
+0.083% against 0.095%, cell area 207,981 against 216,460 um2, mutants
+96.7%.
+
+The top did not close. Its tree stage read WNS 0.083 ns and hold -0.010 ns,
+but on the routed wires its registers reached 98% of their clock arrivals
+0.13 ns later than in release 1.2 while the median moved 0.05 ns (the same
+probe on each routed top, ``slow_1p08V_125C_eol``)::
+
+    release 1.2:    top registers q0.50 2.158, q0.90 2.208, q0.98 2.276, q1.00 2.350; partition pins 0.566 to 0.592
+    release_1_3_a:  top registers q0.50 2.208, q0.90 2.265, q0.98 2.403, q1.00 2.460; partition pins 0.565 to 0.591
+
+The top's late end thus came from its own tail (2.403 ns) rather than from
+the partitions (0.591 + 1.738 = 2.329 ns), and the ECO delayed 483 leaves
+where release 1.2's delayed 197. The reroute of its first round took one net
+of the configuration master round the maps (``wire17250``, 0.93 pF, 3.6 ns)
+to the inbound map's write enable::
+
+    eco: routed, 0 router markers: slew 7, load 0, fanout 6, setup 2, hold 61, sram 0, clock 0, skew 484; WNS -0.019 ns, hold -0.202 ns
+    eco: round 1, 483 early leaves delayed, 502 delay buffers, 0 held back for setup
+    eco: round 1, 0 router markers: slew 89, load 17, fanout 4, setup 1, hold 0, sram 0, clock 0, skew 232; WNS -2.023 ns, hold 0.065 ns
+    eco: round 1 gained nothing
+    eco: kept the routed database with 0 router markers, slew 7, load 0, fanout 6, setup 2, hold 61, sram 0, clock 0, skew 484
+
+The run was stopped there, before the top's sign-off, since that database
+holds 61 hold misses. The partition's ``signoff run --release`` was started
+on the clone's data beside it.
+
+Top run ``top_power_2``
+-----------------------
+
+The top's tree buffers now keep the tree builder's sizes, and the partition
+keeps the smaller ones (commit 9367a08). The top is built in the working
+checkout from the partition of ``release_1_3_a``, whose build folder was
+copied: the partition's stages are up to date there, so only the top is
+rebuilt. With the top's own power at release 1.2's 18.25 mW and four
+partitions at 4.552 mW, the router would draw 36.46 mW against the goal's
+36.88 mW.
