@@ -441,6 +441,46 @@ the figure.
      - 4,469,147 (87%)
      - 2026-12-24
 
+   * - ``part_power_trial_2`` (:doc:`power_1_3`)
+     - psr_part
+     - final stage, ECO trial 3; sign-off timing and clock checks PASS
+     - 0.139
+     - 0.000
+     - 0.102
+     - 0
+     - 0
+     - -
+     - 2026-12-24
+   * - ``top_power_trial_1`` (:doc:`power_1_3`)
+     - psr_top
+     - routing, on release 1.2's partition views (flow's figures)
+     - -0.331
+     - -0.672
+     - -0.506
+     - -
+     - -
+     - -
+     - 2026-12-24
+   * - ``release_1_3_a`` (:doc:`power_1_3`)
+     - psr_part
+     - sign-off, PASS; clean clone; 4.552 mW
+     - 0.139
+     - 0.000
+     - 0.102
+     - 0
+     - 0
+     - 947,427 die
+     - 2026-12-24
+   * - ``release_1_3_a`` (:doc:`power_1_3`)
+     - psr_top
+     - ECO, stopped: the ECO kept the routed database (flow's figures)
+     - -0.019
+     - -0.026
+     - -0.202
+     - -
+     - -
+     - -
+     - 2026-12-24
 ``part_final_1`` to ``part_final_9``, ``part_final_11``, ``top_final_2``,
 ``top_final_4`` and the later top runs that reached sign-off give sign-off's
 figures (extracted, maximum RC), hold at the worst corner and mode. Rows
