@@ -440,7 +440,6 @@ the figure.
      - 0
      - 4,469,147 (87%)
      - 2026-12-24
-
    * - ``part_power_trial_2`` (:doc:`power_1_3`)
      - psr_part
      - final stage, ECO trial 3; sign-off timing and clock checks PASS
@@ -481,6 +480,7 @@ the figure.
      - -
      - -
      - 2026-12-24
+
 ``part_final_1`` to ``part_final_9``, ``part_final_11``, ``top_final_2``,
 ``top_final_4`` and the later top runs that reached sign-off give sign-off's
 figures (extracted, maximum RC), hold at the worst corner and mode. Rows
