@@ -304,3 +304,33 @@ copied: the partition's stages are up to date there, so only the top is
 rebuilt. With the top's own power at release 1.2's 18.25 mW and four
 partitions at 4.552 mW, the router would draw 36.46 mW against the goal's
 36.88 mW.
+
+Flow lines of the top (``slow_1p08V_125C_eol`` and ``fast_1p32V_m40C_eol``;
+release 1.2's routed top read WNS -0.666 ns and hold -0.462 ns, and its ECO
+delayed 197 leaves with 214 buffers)::
+
+    cts: clk_router round 5, mean 2.444 ns, late end 2.676 ns, 6 of 1116 leaves delayed
+    cts: WNS 0.114 ns, TNS 0.000 ns, hold 0.003 ns at slow_1p08V_125C_eol and fast_1p32V_m40C_eol
+    route: WNS 0.021 ns, TNS 0.000 ns, hold -0.677 ns at slow_1p08V_125C_eol and fast_1p32V_m40C_eol
+    eco: routed, 0 router markers: slew 4, load 0, fanout 3, setup 0, hold 70, sram 0, clock 1, skew 291; WNS 0.047 ns, hold -0.266 ns
+    eco: round 1, 290 early leaves delayed, 305 delay buffers, 0 held back for setup
+    eco: round 1, 0 router markers: slew 0, load 0, fanout 0, setup 0, hold 0, sram 0, clock 0, skew 4; WNS 0.131 ns, hold 0.082 ns
+    eco: kept round 1 with 0 router markers, slew 0, load 0, fanout 0, setup 0, hold 0, sram 0, clock 0, skew 4
+    trim: WNS 0.131 ns, hold 0.082 ns on the ECO's wires
+    trim: 0 delay cells shortened; WNS 0.131 ns, hold 0.082 ns before routing
+    final: 98% of the registers clocked by 2.324 ns, written to build/psr_top/clock_late_end.tcl
+    final: WNS 0.126 ns, TNS 0.000 ns, hold 0.261 ns at slow_1p08V_125C_eol
+
+The trim stage now reads the ECO's last figure (0.131 ns) and shortens no
+cell. The ECO delayed 290 leaves, 93 more than in release 1.2, since the
+partition's late end is 0.029 ns later (1.738 against 1.709 ns). The clock
+estimate on the ECO's database, with release 1.2's activity, against 11.648
+and 18.022 mW on release 1.2's final top::
+
+    estimate: 6_eco.odb clock network 3290 cells, 11.637 mW; every cell 18.177 mW
+
+So the smaller partition tree is not paid back at the top, and the top's own
+cells draw about 0.16 mW more.
+
+The layout pictures of this partition and top are ``power_1_3_part.png`` and
+``power_1_3_top.png`` in this folder.

@@ -75,11 +75,20 @@ slack is 87 ps and the top's worst hold 92 ps; the SRAM read capture has
 77 ps at the inbound map.
 
 Known weaknesses, listed plainly:
-- The routed ECO times both aged corners in one session and read the top's
-  worst chip-link input path about 0.07 ns more optimistic than sign-off. The
-  top's trim stage (`flow/trim.tcl`) covers this with a 0.1 ns margin; the
-  cause is not found, and the trim stage's own hold check is made in a
-  two-corner session too.
+- In release 1.2 the routed ECO read the top's worst chip-link input path
+  about 0.07 ns more optimistic than sign-off. The cause was the port
+  budgets' reference register, which the ECO chose once, before it read any
+  wires, not the two corners in one session (run record `power_1_3`). Since
+  commit 61cf610 the ECO and the trim stage read the constraints again on
+  each round's wires. The trim stage (`flow/trim.tcl`) stays as a guard on
+  the setup margin, and its own hold check is still made in a two-corner
+  session.
+- Since commit 34b3ee7 the partition's ECO holds back a leaf whose registers
+  launch a path with less setup slack than its delay and 0.15 ns. Four
+  leaves stay more than 0.2 ns before the partition's late end. They count
+  in the port register skew (0.103 ns in the partition of `release_1_3_a`)
+  and in the clock-tree check across the levels, which has not yet run on
+  that partition with a closed top.
 - The top tree stage's hold repair stops with RSZ-0064 on the bridge's
   crossing words (-0.47 ns); the route stage meets them.
 - The top's leaf balance delays the same six leaves in every round without
