@@ -334,3 +334,72 @@ cells draw about 0.16 mW more.
 
 The layout pictures of this partition and top are ``power_1_3_part.png`` and
 ``power_1_3_top.png`` in this folder.
+
+Top sign-off of ``top_power_2``
+-------------------------------
+
+``signoff run signoff/psr_top.toml -j 8 --record`` in the working checkout
+(flow at commit 9367a08), with the partition of ``release_1_3_a``::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    figures: bench_fwd_accept_per_kcycle=1000 bench_trace_update_per_kcycle=2000 bench_cycles=14276 bench_fwd_latency_cycles=8 bench_rev_latency_cycles=12 synth_cells=14560 die_area_um2=5.1564e+06 core_area_um2=5.134e+06 cell_area_um2=5.8989e+05 wire_length_um=2.3107e+06 power_mw=36.458 period_ns=8.5 setup_slack_ns=0.12601 hold_slack_ns=0.084512 timed_endpoints=25786 exceptions=9 excepted_endpoints=2846 max_delays_ns=32.75
+    SIGNOFF PASS psr_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The router draws 36.458 mW against the goal's 36.88 mW, 11.0% under release
+1.2. Top breakdown (``scripts/power_breakdown.py``), against ``power_1_2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - release 1.2 (mW)
+     - ``top_power_2`` (mW)
+   * - Partitions, each at its own run's power
+     - 22.728
+     - 18.208
+   * - Clock: tree buffers
+     - 7.904
+     - 7.785
+   * - Registers
+     - 6.353
+     - 6.346
+   * - Clock: delay buffers, routed ECO
+     - 1.700
+     - 1.907
+   * - Clock: delay buffers, tree stage
+     - 1.039
+     - 0.906
+   * - Clock: dummy loads
+     - 0.397
+     - 0.446
+   * - Clock: trunk, taps and legs
+     - 0.290
+     - 0.290
+   * - Clock: clock gates
+     - 0.272
+     - 0.272
+   * - Other combinational logic
+     - 0.253
+     - 0.242
+   * - Hold delay cells
+     - 0.031
+     - 0.044
+   * - SRAMs
+     - 0.012
+     - 0.012
+   * - Total (sign-off ``power_mw``)
+     - 40.980
+     - 36.458
+
+Other top figures beside release 1.2's: setup +0.126 against +0.153 ns,
+hold +0.085 against +0.092 ns, port register skew 0.145 against 0.160 ns,
+clock pin slew 81.4 against 76.8 ps, IR drop 0.266% against 0.264%, mutants
+90.0%. The whole saving comes from the partitions (4 x 1.130 mW); the top's
+own 18.25 mW is unchanged, its ECO delay buffers up 0.21 mW against its tree
+stage's down 0.13 mW.
+
+Not done in this record: the project's own checks on this pair of levels
+(started after the top's sign-off), the partition's ``signoff run --release``
+(a first run failed its coverage check because its compile was stopped from
+outside while other runs were stopped; a second was running), and release
+1.3 itself, which needs a clean clone of the current commit.
