@@ -23,18 +23,22 @@ that data at the release commit named in Pelister-SR release 1.2 in `doc/`.
 Release 1.1 (commit 15dbb72) left the skew across the levels open; release
 1.2 is the first release of a closed design.
 
-Power recovery for release 1.3 is under way: `power_mw` of `psr_top` at most
-36.88 mW on the workload run, 10% under release 1.2's 40.98 mW, with every
-other target held and at least +0.05 ns of setup and hold slack (a goal in
+Power recovery for release 1.3: `power_mw` of `psr_top` at most 36.88 mW on
+the workload run, 10% under release 1.2's 40.98 mW, with every other target
+held and at least +0.05 ns of setup and hold slack. It is a goal in
 `signoff/psr_top.toml` since commit 0f08623, so release 1.2's own top data
-no longer passes the top's sign-off). The partition's clock tree now uses
-`sg13g2_buf_8` wherever a `sg13g2_buf_16` drove less than 80 fF. In the
-clean-clone run `release_1_3_a` (commit 61cf610) the partition gives SIGNOFF
-PASS at 4.552 mW, setup +0.139 ns and hold +0.102 ns. The top with the same
-change did not close (its ECO kept 61 hold misses), so the top keeps its
-tree builder's sizes (commit 9367a08); its run `top_power_2` on that
-partition is in sign-off (run record `power_1_3`). Release 1.3 is not made
-yet.
+no longer passes the top's sign-off. The partition's clock tree now uses
+`sg13g2_buf_8` wherever a `sg13g2_buf_16` drove less than 80 fF; the top
+keeps the tree builder's sizes (commit 9367a08), since with the same change
+its ECO kept 61 hold misses. Both levels give SIGNOFF PASS on the new data:
+the partition at 4.552 mW, setup +0.139 ns and hold +0.102 ns in the
+clean-clone run `release_1_3_a` (commit 61cf610), and the top at
+**36.458 mW**, setup +0.126 ns and hold +0.085 ns in run `top_power_2`
+(flow at commit 9367a08, built in the working checkout on that partition).
+The project's own checks, the partition's `--release` run and release 1.3
+itself (a clean clone of the current commit) are still to be run on this
+pair; until then the figures in the table below are release 1.2's. Run
+record `power_1_3` has the breakdown before and after.
 
 <img src="runs/psr_top.png" width="240" alt="Routed psr_top">
 
