@@ -86,7 +86,9 @@ outline goals; flat timing across the levels; clock insertion, transition
 and skew across both levels over every sink; the top's clock legs drawn on
 double-width TopMetal1 with the trunk report passing.
 
-Open: no target. The pending list (`tb/pending`, which the locked copy now
+Open: release 1.3 (power recovery). The own checks, the partition's
+`--release` run and a clean-clone build of both levels on the new data have
+not been run yet. No other target is open. The pending list (`tb/pending`, which the locked copy now
 holds) has no row of the project's. Thin margins: the partition's setup
 slack is 87 ps and the top's worst hold 92 ps; the SRAM read capture has
 77 ps at the inbound map.
