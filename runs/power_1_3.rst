@@ -398,8 +398,26 @@ clock pin slew 81.4 against 76.8 ps, IR drop 0.266% against 0.264%, mutants
 own 18.25 mW is unchanged, its ECO delay buffers up 0.21 mW against its tree
 stage's down 0.13 mW.
 
-Not done in this record: the project's own checks on this pair of levels
-(started after the top's sign-off), the partition's ``signoff run --release``
+The project's own checks on this pair (``make own-checks``, after the top's
+sign-off) all passed::
+
+    flat: func/slow_1p08V_125C_eol          0.139       0.000       0.256       0.000
+    flat: shift/fast_1p32V_m40C_eol        15.766       0.000       0.083       0.000
+    flat: PASS
+    clock: insertion 2.571 ns at u_top_bist.map_dout_in[17]$_DFF_PN0_/CLK against 5.100 ns: met
+    clock: skew 0.503 ns against 0.700 ns: met
+    clock: transition 0.279 ns at clkbuf_leaf_124_clk_router_regs/A against 0.500 ns: met
+    clock: SRAM read capture over 26 SRAM clock pins with read data, worst margin 0.171 ns against 0.000 ns: met
+    grid:     44.9%  psr_top VSS Metal1 0.449 mA/um on 0.26 um against 1 mA/um at (1470.090, 2105.460) to (1470.135, 2105.955)
+    scan: PASS on psr_part psr_top
+
+The flat check's worst hold is +0.083 ns and its worst setup +0.139 ns, both
+above the goal's +0.05 ns. The densest grid segment rose from 30.4% to 44.9%
+of its limit, on the same top VSS Metal1 rail near the north edge; the cause
+was not looked into. The reset simulations, trunk report and floorplan
+check passed as well.
+
+Not done in this record: the partition's ``signoff run --release``
 (a first run failed its coverage check because its compile was stopped from
 outside while other runs were stopped; a second was running), and release
 1.3 itself, which needs a clean clone of the current commit.

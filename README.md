@@ -35,9 +35,12 @@ the partition at 4.552 mW, setup +0.139 ns and hold +0.102 ns in the
 clean-clone run `release_1_3_a` (commit 61cf610), and the top at
 **36.458 mW**, setup +0.126 ns and hold +0.085 ns in run `top_power_2`
 (flow at commit 9367a08, built in the working checkout on that partition).
-The project's own checks, the partition's `--release` run and release 1.3
-itself (a clean clone of the current commit) are still to be run on this
-pair; until then the figures in the table below are release 1.2's. Run
+The project's own checks pass on this pair too: flat timing +0.139 ns setup
+and +0.083 ns hold, clock skew across the levels 0.503 ns, insertion 2.571
+ns, SRAM read capture 0.171 ns, grid current 44.9% of its limit (up from
+30.4%). The partition's `--release` run and release 1.3 itself (a clean
+clone of the current commit) are still to be run; until then the figures in
+the table below are release 1.2's. Run
 record `power_1_3` has the breakdown before and after.
 
 <img src="runs/psr_top.png" width="240" alt="Routed psr_top">
@@ -86,7 +89,7 @@ outline goals; flat timing across the levels; clock insertion, transition
 and skew across both levels over every sink; the top's clock legs drawn on
 double-width TopMetal1 with the trunk report passing.
 
-Open: release 1.3 (power recovery). The own checks, the partition's
+Open: release 1.3 (power recovery). The partition's
 `--release` run and a clean-clone build of both levels on the new data have
 not been run yet. No other target is open. The pending list (`tb/pending`, which the locked copy now
 holds) has no row of the project's. Thin margins: the partition's setup
