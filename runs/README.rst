@@ -480,6 +480,36 @@ the figure.
      - -
      - -
      - 2026-12-24
+   * - ``top_power_2`` (:doc:`power_1_3`)
+     - psr_top
+     - sign-off, PASS, on the partition of ``release_1_3_a``; 36.458 mW
+     - 0.126
+     - 0.000
+     - 0.085
+     - 0
+     - 0
+     - 4,478,574 (87%)
+     - 2026-12-24
+   * - ``release_1_3`` (:doc:`release_1_3`)
+     - psr_part
+     - sign-off, PASS, and ``--release`` PASS; clean clone; 4.552 mW
+     - 0.139
+     - 0.000
+     - 0.102
+     - 0
+     - 0
+     - 947,427 die
+     - 2026-12-25
+   * - ``release_1_3`` (:doc:`release_1_3`)
+     - psr_top
+     - sign-off, PASS, and ``--release`` PASS; clean clone; 36.458 mW
+     - 0.126
+     - 0.000
+     - 0.085
+     - 0
+     - 0
+     - 4,478,574 (87%)
+     - 2026-12-25
 
 ``part_final_1`` to ``part_final_9``, ``part_final_11``, ``top_final_2``,
 ``top_final_4`` and the later top runs that reached sign-off give sign-off's

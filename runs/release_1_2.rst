@@ -53,7 +53,8 @@ partition's tree stage did not matter here: the clone started with no build
 folder and rebuilt every stage, and each came out equal. All 106 partition and
 112 top sign-off figures equal those of the earlier runs but the RTL
 simulation's run time. The layout pictures of both levels have the same
-SHA-256 as ``runs/psr_part.png`` and ``runs/psr_top.png``.
+SHA-256 as ``runs/psr_part.png`` and ``runs/psr_top.png`` had at the release
+commit f2ecdcc (release 1.3 replaced both pictures).
 
 Sign-off
 --------

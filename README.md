@@ -10,38 +10,27 @@ placed four times in the top `psr_top`, with 18 SRAMs in all.
 
 <img src="runs/psr_part.png" width="240" alt="Routed psr_part">
 
-**Status: release 1.2. Both levels give SIGNOFF PASS, `signoff run --release`
+**Status: release 1.3. Both levels give SIGNOFF PASS, `signoff run --release`
 passes on both with the locked limits present, and the project's own checks
-pass on the same data, the clock skew across both levels included.** The
-figures below come from run `release_1_2`: a clean clone of commit 2d11329,
-beside the locked copy, built with an empty build folder by `make -j2 signoff
-CORES=6` in 166 minutes. Its databases equal those of runs `part_final_11` and
-`top_final_12` stage by stage by SHA-256 (`scripts/compare_builds.py`; the
-streams differ only in the dates in their headers), so figures that name those
-runs are figures of the release. The hand-off (`make handoff`) was built from
-that data at the release commit named in Pelister-SR release 1.2 in `doc/`.
-Release 1.1 (commit 15dbb72) left the skew across the levels open; release
-1.2 is the first release of a closed design.
+pass on the same data. The router draws 36.458 mW on the workload run, 11.0%
+under release 1.2's 40.98 mW, against the goal of 36.88 mW.** The figures
+below come from run `release_1_3`: a clean clone of commit 2fc5cd5, beside
+the locked copy, built with an empty build folder by `make -j2 signoff
+CORES=6` in 157 minutes. Its databases equal those of runs `release_1_3_a`
+(partition) and `top_power_2` (top) stage by stage by SHA-256
+(`scripts/compare_builds.py`; the streams differ only in the dates in their
+headers), so figures that name those runs are figures of the release. The
+hand-off (`make handoff`) was built from that data at the release commit that
+run record `release_1_3` names. Pelister-SR release 1.3 in `doc/` gives the
+release notes; release 1.2 (commit f2ecdcc) is the previous release.
 
-Power recovery for release 1.3: `power_mw` of `psr_top` at most 36.88 mW on
-the workload run, 10% under release 1.2's 40.98 mW, with every other target
-held and at least +0.05 ns of setup and hold slack. It is a goal in
-`signoff/psr_top.toml` since commit 0f08623, so release 1.2's own top data
-no longer passes the top's sign-off. The partition's clock tree now uses
-`sg13g2_buf_8` wherever a `sg13g2_buf_16` drove less than 80 fF; the top
-keeps the tree builder's sizes (commit 9367a08), since with the same change
-its ECO kept 61 hold misses. Both levels give SIGNOFF PASS on the new data:
-the partition at 4.552 mW, setup +0.139 ns and hold +0.102 ns in the
-clean-clone run `release_1_3_a` (commit 61cf610), and the top at
-**36.458 mW**, setup +0.126 ns and hold +0.085 ns in run `top_power_2`
-(flow at commit 9367a08, built in the working checkout on that partition).
-The project's own checks pass on this pair too: flat timing +0.139 ns setup
-and +0.083 ns hold, clock skew across the levels 0.503 ns, insertion 2.571
-ns, SRAM read capture 0.171 ns, grid current 44.9% of its limit (up from
-30.4%). The partition's `--release` run and release 1.3 itself (a clean
-clone of the current commit) are still to be run; until then the figures in
-the table below are release 1.2's. Run
-record `power_1_3` has the breakdown before and after.
+The power comes down in the partition's clock tree: each `sg13g2_buf_16`
+tree buffer that drives less than 80 fF becomes `sg13g2_buf_8` before the leaf
+balance, which takes the partition from 5.682 to 4.552 mW. The top keeps the
+tree builder's sizes, since with the same change its ECO kept 61 hold misses,
+so its own logic draws what it drew in release 1.2. The power goal is in
+`signoff/psr_top.toml`. Run record `power_1_3` has the trials and the
+breakdown before and after; run record `release_1_3` has the release run.
 
 <img src="runs/psr_top.png" width="240" alt="Routed psr_top">
 
@@ -49,28 +38,29 @@ record `power_1_3` has the breakdown before and after.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at `slow_1p08V_125C_eol`, partition / top | slack >= 0 at 8.5 ns | +0.087 / +0.153 ns | sign-off of `release_1_2` |
-| Hold, every corner and mode, partition / top | slack >= 0 | +0.100 / +0.092 ns | sign-off of `release_1_2` |
-| Flat timing across the levels, every corner and mode | slack >= 0 | +0.087 ns setup, +0.083 ns hold at the worst corners, in both modes | `flat-timing` on `release_1_2` |
+| Setup at `slow_1p08V_125C_eol`, partition / top | slack >= 0 at 8.5 ns | +0.139 / +0.126 ns | sign-off of `release_1_3` |
+| Hold, every corner and mode, partition / top | slack >= 0 | +0.102 / +0.085 ns | sign-off of `release_1_3` |
+| Flat timing across the levels, every corner and mode | slack >= 0 | +0.139 ns setup, +0.083 ns hold at the worst corners, in both modes | `flat-timing` on `release_1_3` |
 | Forward events accepted per 1,000 cycles | >= 1000 | 1000 | bench `workload` |
 | Trace updates per 1,000 cycles | >= 2000 | 2000 | bench `workload` |
 | Forward latency | <= 10 cycles | 8 | bench `latency` |
 | Reverse spike to first write-back | <= 13 cycles | 12 | bench `latency` |
-| Clock insertion, any sink, across both levels | <= 5.1 ns | 2.628 ns | `clock-tree` on `release_1_2` |
-| Clock transition, any clock pin, across both levels | <= 0.5 ns | 0.306 ns | `clock-tree` on `release_1_2` |
-| Clock skew across both levels, registers and SRAM clock pins | <= 0.7 ns | 0.519 ns (registers alone 0.365 ns) | `clock-tree` on `release_1_2` |
-| SRAM clock ahead of its read registers | lead >= 0 | 0.077 ns at the worst SRAM (the inbound map) | `clock-tree` on `release_1_2` |
-| Port register skew, partition / top | <= 0.5 ns | 0.154 / 0.160 ns | sign-off of `release_1_2` |
-| Clock pin slew at typical, partition / top | <= 150 ps | 124.7 / 76.8 ps | sign-off of `release_1_2` |
-| Max transition, data, and SRAM pin limits | <= 1.0 ns; SRAM pins at their own limits | met on both levels; worst top pin 0.867 ns | sign-off of `release_1_2` |
-| Static IR drop, partition / top | <= 1.5% each | 0.095% / 0.264% | sign-off of `release_1_2` |
-| Grid current density | within the kit's DC limits | worst segment at 30.4% of its limit (top VSS Metal1, 0.304 mA/um at (1553.6, 2105.8) um) | `grid-current` on `release_1_2` |
-| Partition utilization at floorplan | 54% | 54.2% | `check-floorplan` on `release_1_2` |
-| Cells, partition / top (synthesis, buffers and ties left out) | planned 16,000 / 12,500, ceiling 32,000 / 25,000 | 7,674 / 13,541 | sign-off of `release_1_2` |
+| Power of the bench test `workload` at `typ_1p20V_25C`, router | goal <= 36.88 mW (release 1.2 less 10%) | 36.458 mW (partition 4.552 mW, counted four times) | sign-off of `release_1_3` |
+| Clock insertion, any sink, across both levels | <= 5.1 ns | 2.571 ns | `clock-tree` on `release_1_3` |
+| Clock transition, any clock pin, across both levels | <= 0.5 ns | 0.279 ns | `clock-tree` on `release_1_3` |
+| Clock skew across both levels, registers and SRAM clock pins | <= 0.7 ns | 0.503 ns (registers alone 0.329 ns) | `clock-tree` on `release_1_3` |
+| SRAM clock ahead of its read registers | lead >= 0 | 0.171 ns at the worst SRAM (trace bank 1 of each partition) | `clock-tree` on `release_1_3` |
+| Port register skew, partition / top | <= 0.5 ns | 0.103 / 0.145 ns | sign-off of `release_1_3` |
+| Clock pin slew at typical, partition / top | <= 150 ps | 117.7 / 81.4 ps | sign-off of `release_1_3` |
+| Max transition, data, and SRAM pin limits | <= 1.0 ns; SRAM pins at their own limits | met on both levels; worst top pin 0.998 ns (see Known weaknesses) | sign-off of `release_1_3` |
+| Static IR drop, partition / top | <= 1.5% each | 0.083% / 0.266% | sign-off of `release_1_3` |
+| Grid current density | within the kit's DC limits | worst segment at 44.9% of its limit (top VSS Metal1, 0.449 mA/um at (1470.1, 2105.5) um) | `grid-current` on `release_1_3` |
+| Partition utilization at floorplan | 54% | 54.2% | `check-floorplan` on `release_1_3` |
+| Cells, partition / top (synthesis, buffers and ties left out) | planned 16,000 / 12,500, ceiling 32,000 / 25,000 | 7,674 / 13,541 | sign-off of `release_1_3` |
 | Die area, partition / top | goals <= 960,000 / 5,220,000 um2 | 947,430 / 5,156,445 um2 | sign-off `goals` |
 | Top channels | <= 30 um | 20.16 um between the partition rows, read from the placed database; no check measures it | `top_final_5` layout, same floorplan |
-| Clock trunks, partition / top | double width on Metal5 / TopMetal1 | met on both, legs included | `trunk-report` on `release_1_2` |
-| DRC, LVS, antennas, router markers | clean | clean on both levels | sign-off of `release_1_2` |
+| Clock trunks, partition / top | double width on Metal5 / TopMetal1 | met on both, legs included | `trunk-report` on `release_1_3` |
+| DRC, LVS, antennas, router markers | clean | clean on both levels | sign-off of `release_1_3` |
 | Scan shift through every chain | pattern out after the chain length | 4 partition chains of 376, 376, 376 and 375; 20 top chains (16 through the partitions, and 1643, 1643, 1642 and 100) pass | `scan-shift` |
 | Four-state reset, RTL and final netlists | no control output unknown | pass / pass | `reset-sim`, `reset-sim-netlist` |
 | Coverage, lines and branches | >= 90% | 100% / 99.5% (partition), 100% / 99.3% (top) | sign-off `coverage` |
@@ -87,14 +77,13 @@ setup and hold at every corner and mode, electrical limits, port register
 skew, clock pin slew, DRC, LVS, antennas, grid, IR drop, power and the
 outline goals; flat timing across the levels; clock insertion, transition
 and skew across both levels over every sink; the top's clock legs drawn on
-double-width TopMetal1 with the trunk report passing.
+double-width TopMetal1 with the trunk report passing; the power goal of
+36.88 mW for the router on the workload run.
 
-Open: release 1.3 (power recovery). The partition's
-`--release` run and a clean-clone build of both levels on the new data have
-not been run yet. No other target is open. The pending list (`tb/pending`, which the locked copy now
-holds) has no row of the project's. Thin margins: the partition's setup
-slack is 87 ps and the top's worst hold 92 ps; the SRAM read capture has
-77 ps at the inbound map.
+Open: no target is open. The pending list (`tb/pending`, which the locked
+copy holds) has no row of the project's. Thin margins: the top's worst data
+pin slew is 0.998 ns against 1.0 ns, its worst hold 85 ps and its setup 126
+ps; the partition's setup slack is 139 ps.
 
 Known weaknesses, listed plainly:
 - In release 1.2 the routed ECO read the top's worst chip-link input path
@@ -105,18 +94,28 @@ Known weaknesses, listed plainly:
   each round's wires. The trim stage (`flow/trim.tcl`) stays as a guard on
   the setup margin, and its own hold check is still made in a two-corner
   session.
-- Since commit 34b3ee7 the partition's ECO holds back a leaf whose registers
-  launch a path with less setup slack than its delay and 0.15 ns. Four
+- The top's worst data pin slew is 0.998 ns against the 1.0 ns limit, at
+  the input of an SRAM crossing buffer (`crossing_buffer_20916575`, an
+  `sg13g2_buf_4`) on a reset net of the chip-link port that an
+  `sg13g2_buf_1` from placement drives, at both slow corners. The ECO
+  upsizes drivers of pins over 0.95 ns only once some pin is over 1 ns, so
+  it left this one. It was 0.867 ns in release 1.2.
+- The partition's ECO holds back a leaf whose registers launch a path with
+  less setup slack than its delay and 0.15 ns (since commit 34b3ee7). Four
   leaves stay more than 0.2 ns before the partition's late end. They count
-  in the port register skew (0.103 ns in the partition of `release_1_3_a`)
-  and in the clock-tree check across the levels, which has not yet run on
-  that partition with a closed top.
-- The top tree stage's hold repair stops with RSZ-0064 on the bridge's
-  crossing words (-0.47 ns); the route stage meets them.
+  in the port register skew (0.103 ns) and in the skew across the levels
+  (0.503 ns), both within their limits.
+- The top's ECO delays 290 leaves to meet the partitions' late end (197 in
+  release 1.2), since the partition's late end moved 0.029 ns later. The
+  top's own power did not come down: the whole saving is in the partitions.
 - The top's leaf balance delays the same six leaves in every round without
-  raising them (30 buffers).
-- The two latest registers of each partition sit behind a buffer that the ECO
-  added for clock pin slew, and set the high end of the skew.
+  raising them.
+- The grid-current check's worst segment (44.9%, 30.4% in release 1.2) lies
+  on the top row's `VSS` Metal1 rail between the `VSS` pins of two
+  `sg13g2_inv_1` cells that draw 12 and 14 nW; the 0.117 mA through it
+  does not come from a load beside it, and no supply via lies within 6 um.
+  The current file of sign-off's IR analysis was read as written; whether
+  the figure is an artefact of that analysis was not settled.
 - Surviving mutants, with no new test in this release (the bench is in the
   locked copy; a new test goes in a new file). The causes below come from
   reading each mutant's RTL line, not from a simulation of it: partition
@@ -128,8 +127,11 @@ Known weaknesses, listed plainly:
   table on every issued word, not only spikes (`rtl/psr_lookup.sv` line
   85), and the data of those extra reads is not used; top mutant 29 stops a
   register write from clearing the marker error count of partition 0
-  (`rtl/psr_part_cfg.sv` line 134), which no bench test checks. At a release, sign-off counts the design's own bench alone: 86.7%
-  for the partition against 85%.
+  (`rtl/psr_part_cfg.sv` line 134), which no bench test checks. At a release, sign-off counts each level's own
+  bench alone: 86.7% for the partition against 85%, where mutants 0
+  (`cfg_ack` without reset), 22 (bit 4 of the reverse flags inverted in the
+  crossbar receiver) and 27 (the lookup's drop blind to posts) also survive;
+  the top's bench catches all three.
 - The issue of a stray congestion report in the checkout's root was looked
   for: the release clone's root held none after the whole run (`git status
   --ignored` lists only `build/`).
