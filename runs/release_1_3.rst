@@ -153,4 +153,26 @@ Release 1.2's worst segment, 30.4%, lay on the same rail at x = 1,553.6 um.
 Hand-off
 --------
 
-@@HANDOFF_RESULT@@
+``make handoff HANDOFF_BUILD=`` (the clone's build folder) in the working
+checkout at the release commit 96c94e7 with a clean tree wrote 82 files in
+132 seconds; ``make handoff-bad`` saw the view check fail on an empty shift
+model, a missing SDC and a model without its cell, each with its own message,
+and ``make handoff-check`` passed on the result. ``scripts/lef_tables.py`` on
+that hand-off left the integration notes' pin and strap tables unchanged.
+From the manifest::
+
+    commit	96c94e710bf2624946e38fcb629706b52b2feb8c
+    tree	clean
+    psr_part	sign-off inputs	4 build and constraint files agree by SHA-256 with the report
+    psr_part	sources since sign-off	none differ
+    psr_part	run log	runs/signoff.csv: all 18 figures of psr_part agree with the report
+    psr_top	sign-off inputs	11 build and constraint files agree by SHA-256 with the report
+    psr_top	sources since sign-off	none differ
+    psr_top	run log	runs/signoff.csv: all 18 figures of psr_top agree with the report
+    psr_part	trunk report	trunk: 1 nets passed (exit 0)
+    psr_top	trunk report	trunk: 6 nets passed (exit 0)
+
+The manifest's own ``not checked`` lines stand: the SPEF and SDC files carry
+no checksum in the sign-off report, the partition abstract is matched to its
+database only through the top's sign-off, and the top's models read the
+grade libraries, which sign-off does not record.
