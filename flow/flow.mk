@@ -132,12 +132,24 @@ check-floorplan:
 	openroad -python -exit scripts/check_floorplan.py build/psr_top/4_place.odb flow/psr_top/settings.tcl
 
 check-floorplan-bad:
+	@mkdir -p $(CHECKS_LOG)
 	@echo "check: a wrong routing layer and pin side must fail"
 	@openroad -python -exit scripts/check_floorplan.py build/psr_part/4_place.odb tests/cases/floorplan_bad_settings.tcl \
-		>build/psr_part/check_bad.log 2>&1; status=$$?; grep '^check:' build/psr_part/check_bad.log; \
-	if [ $$status -ne 0 ] && grep -q 'check: routing layer: FAILED' build/psr_part/check_bad.log \
-		&& grep -q 'check: pins east: FAILED' build/psr_part/check_bad.log; then \
+		>$(CHECKS_LOG)/floorplan_bad.log 2>&1; status=$$?; grep '^check:' $(CHECKS_LOG)/floorplan_bad.log; \
+	if [ $$status -ne 0 ] && grep -q 'check: routing layer: FAILED' $(CHECKS_LOG)/floorplan_bad.log \
+		&& grep -q 'check: pins east: FAILED' $(CHECKS_LOG)/floorplan_bad.log; then \
 		echo "check: the bad settings failed as expected"; \
 	else \
 		echo "check: the bad settings were not caught"; exit 1; \
+	fi
+	@echo "check: a channel limit below the top's channels must fail"
+	@openroad -python -exit scripts/check_floorplan.py build/psr_top/4_place.odb tests/cases/floorplan_bad_channel.tcl \
+		>$(CHECKS_LOG)/floorplan_bad_channel.log 2>&1; status=$$?; \
+	grep -E '^check: (psr_top|partitions|channel|spine)' $(CHECKS_LOG)/floorplan_bad_channel.log; \
+	if [ $$status -ne 0 ] \
+		&& grep -qx 'check: channel u_part0-u_part2: FAILED, horizontal 20.16 um, limit 10.0 um' $(CHECKS_LOG)/floorplan_bad_channel.log \
+		&& grep -qx 'check: psr_top FAILED: channel u_part0-u_part2, channel u_part1-u_part3' $(CHECKS_LOG)/floorplan_bad_channel.log; then \
+		echo "check: the narrow channel limit failed as expected"; \
+	else \
+		echo "check: the narrow channel limit was not caught"; exit 1; \
 	fi

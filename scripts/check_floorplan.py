@@ -98,6 +98,50 @@ for name, orient in zip(settings.get("block_orient", [])[0::2], settings.get("bl
     found = inst.getOrient() if inst else "missing"
     report(f"orientation {name}", found == orient, f"{found}, wanted {orient}")
 
+
+# Gap between facing edges of two boxes, the way the channel runs, and the box between them
+def facing(first, second):
+    if first[1] < second[3] and second[1] < first[3]:
+        left, right = sorted((first, second))
+        between = (left[2], max(first[1], second[1]), right[0], min(first[3], second[3]))
+        return right[0] - left[2], "vertical", between
+    if first[0] < second[2] and second[0] < first[2]:
+        low, high = sorted((first, second), key=lambda box: box[1])
+        between = (max(first[0], second[0]), low[3], min(first[2], second[2]), high[1])
+        return high[1] - low[3], "horizontal", between
+    return None
+
+
+# Check the channels between neighbouring partitions
+if blocks:
+    max_channel = float(settings["max_channel"])
+    min_spine = float(settings["min_spine_width"])
+    parts = sorted((inst for inst in macros if inst.getMaster().getName() in blocks and inst.isPlaced()),
+                   key=lambda inst: inst.getName())
+    report("partitions", len(parts) >= 4, f"{len(parts)} placed {' '.join(blocks)} instances, wanted 4")
+    measured = 0
+    for index, first in enumerate(parts):
+        for second in parts[index + 1:]:
+            found = facing(bbox(first), bbox(second))
+            if found is None or found[0] < 0:
+                continue
+            gap, run, between = found
+            others = [bbox(inst) for inst in parts if inst.getName() not in (first.getName(), second.getName())]
+            if any(overlaps(between, box) for box in others):
+                continue
+            name = f"{first.getName()}-{second.getName()}"
+
+            # The wide upright gap between the two columns is the spine, which holds the top's logic
+            if run == "vertical" and gap >= int(round(min_spine * micron)):
+                print(f"check: spine {name}: {run} {gap / micron:.2f} um, at least {min_spine} um, not a channel")
+                continue
+            measured += 1
+            report(f"channel {name}", gap <= int(round(max_channel * micron)),
+                   f"{run} {gap / micron:.2f} um, limit {max_channel} um")
+    report("channels", measured > 0, f"{measured} measured between {len(parts)} partitions")
+else:
+    print("check: channels: no partitions at this level")
+
 # Check pin sides by interface group
 edges = {"west": lambda box: box.xMin() <= die.xMin(), "east": lambda box: box.xMax() >= die.xMax(),
          "south": lambda box: box.yMin() <= die.yMin(), "north": lambda box: box.yMax() >= die.yMax()}
