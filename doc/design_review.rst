@@ -229,3 +229,82 @@ built. Three serious and two minor faults were shown and fixed.
        clock of the registers that take its read data.
      - sign-off setup of the SRAM read paths at ``slow_1p08V_125C_eol`` and
        the SRAM read capture rule of ``make clock-tree``
+
+Mutants that no port can show
+-----------------------------
+
+Four mutants of the release 1.3 draws survive the top testbench because they
+change nothing that a port or a readable register of the top can show in any
+operation that the specification allows. The argument for each is worked
+through from the RTL below. No formal tool has proved them, and sign-off's own
+equivalence analysis leaves them as survivors, so they stay listed as open in
+the README. Two of them change the partition's own ports, and
+the partition testbench ``psr_part_tb`` catches those, but it does not count at
+a release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 48 18
+
+   * - Mutant
+     - Change
+     - Why no port or register differs
+     - Covered by
+   * - ``psr_part`` 0
+     - ``cfg_ack`` of ``psr_part_cfg`` is never reset
+     - ``cfg_ack`` then loads ``ack_next`` at every edge, also in reset.
+       ``ack_next`` is the OR of the partition's ``request`` register and the
+       ``cfg_done`` registers of the lookup and the trace unit, which the
+       partition reset clears, so ``cfg_ack`` is 0 from the first edge in reset
+       on. It differs only between the assertion of the reset and that edge,
+       where it keeps its old value instead of falling at once. The top takes
+       a partition's ``cfg_ack`` only through ``part_target_q`` of the
+       configuration master, which the same reset clears at the same moment,
+       and the bridge sends no request until ``router_ready`` has risen after
+       the partitions' reset.
+     - ``psr_part_tb`` run ``cfg``: every output is low 1 ns after a reset
+       asserted in the cycle of an acknowledge
+   * - ``psr_part`` 22
+     - The OR that sets a reverse marker flag inverts the chip link's flag
+     - Every accepted reverse marker then toggles the chip link's flag, and
+       the link's own marker sets it. The chip-link port issues its reverse
+       marker in the first cycle of the reverse phase, and it reaches every
+       partition at the sixth edge. A partition sees the phase one edge late
+       and its cluster ready is a register, so an end-of-reverse is taken at
+       the third edge at the earliest and reaches another partition six edges
+       later. The link's marker is therefore always first and sets the flag,
+       and the four partition markers toggle it back to 1 with the last of
+       them, the only moment at which the other four flags are all set. Done,
+       ``MARKER_ERR`` and every output keep their timing and values.
+     - ``psr_part_tb`` runs ``markers``, ``cfg`` and ``bist``, whose
+       partition markers arrive ahead of the link's reverse marker, which is
+       then refused
+   * - ``psr_top`` 5
+     - ``port`` of ``u_part1.u_bist`` is never reset
+     - ``port`` then loads the top's registered ``bist_port`` at every edge.
+       The top's BIST bus register leaves reset two edges before the
+       partition, so ``port`` can differ only in the last cycle of the
+       partition's reset, and between the assertion of a reset and the next
+       edge. It reaches the macros only through ``bank_a_bist_men`` and
+       ``bank_b_bist_men``, which ``bist_active`` holds low in both cases. Its
+       delayed copy selects the bank read register, whose one load with the
+       early value, at the second edge after the reset, is replaced at the
+       third, and ``memory_data`` selects that register for ``bist_dout`` from
+       the third edge on.
+     - ``bist``, which enters BIST mode in a router reset and reads both ports
+       of every bank
+   * - ``psr_top`` 29
+     - A write to ``MARKER_ERR`` no longer clears it in partition 0
+     - ``MARKER_ERR`` stays 0 in the router. A partition's end markers come
+       from its cluster input, which takes one end-of-forward and one
+       end-of-reverse per step, each only in its own phase. The chip link
+       sends one forward marker per step (its own, or the remote chip's, after
+       which its input stays closed until the next forward phase) and one
+       reverse marker. A phase ends only when every partition holds every
+       marker of it, and the flags clear when the forward phase opens, before
+       a marker of the new step can arrive. No marker is repeated or of the
+       wrong phase, so a cleared and an uncleared count both read 0. Only
+       ``bist_mode`` changed outside a reset, or ``scan_en`` raised in mode
+       ``func``, could make a marker error, and both break the specification.
+     - ``psr_part_tb`` run ``markers``, which counts markers at the partition's
+       crossbar port and clears the count by a write

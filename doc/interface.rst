@@ -479,6 +479,13 @@ Registers
 Writes to read-only bits are ignored. A counter saturates at its largest value,
 and any write to it clears it.
 
+Every register changes only at a rising edge of ``clk_router``. ``FWD_COUNT``,
+``REV_COUNT`` and ``WORD_ERR`` count a word at the edge after the cluster input
+takes it, when no word waits ahead of it (edge 1 of the latency count,
+Pelister-SR specification, section Latency and throughput). A read returns the
+value that the register holds after the edge at which the partition takes
+``cfg_req``.
+
 .. list-table:: Fabric and top registers
    :header-rows: 1
 
@@ -560,7 +567,8 @@ partition. ``cfg_req`` is high for one cycle with its fields, and the fields sta
 unchanged until ``cfg_ack``. The partition answers with ``cfg_ack`` high for one
 cycle, with ``cfg_err`` and, for a read, ``cfg_rdata``. ``cfg_addr`` bits 11:9
 select the target (0 forward table, 1 reverse table, 2 trace words, 4 registers)
-and bits 8:0 the entry.
+and bits 8:0 the entry. The configuration master takes the same number of
+cycles to reach each partition.
 
 Sequencer signals
 -----------------
@@ -601,6 +609,11 @@ BIST memory enable low. Read data of a BIST read presented on the top's ports in
 cycle n is on ``bist_dout`` in cycle n + 5, for every memory. Every change of
 ``bist_mem`` or ``bist_port`` must have one idle cycle (``bist_men`` low) before
 and after it at the top's ports.
+
+Outside BIST mode ``bist_dout`` still follows ``bist_mem`` with the same delay.
+For a partition's forward or reverse table it then shows the table's read
+register, which holds the entry of the last lookup or configuration read of that
+table.
 
 Where requests meet
 -------------------

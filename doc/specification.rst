@@ -45,6 +45,11 @@ spike output, with a 4-bit tag from its own counter. It then reads, decays and
 writes back every word of the group, and sends the decayed values on its trace
 write-back output, two traces per word, with the same tag.
 
+Each spike reads the forward table once and each post-synaptic spike reads the
+reverse table once, and no other cluster word reads a table. A spike or
+post-synaptic spike whose entry has an empty mask is dropped in the lookup and
+sends nothing to the crossbar.
+
 Scrub phase
 ~~~~~~~~~~~
 
@@ -244,6 +249,12 @@ valid is first sampled high at edge N, with no contention.
 
 Each partition accepts one forward event per cycle, and completes one trace word
 per cycle, which is two trace updates per cycle for reverse groups.
+
+The lookup issues a word only while fewer than four of its words are on their
+way to the crossbar, counting its output register and the queue of three behind
+it. A dropped word leaves that count when its entry is read and never enters the
+queue, so while one event waits at the output for a full crossbar queue, words
+with an empty mask are still taken at one per cycle.
 
 Units
 -----
