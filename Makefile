@@ -98,7 +98,7 @@ signoff-part: final-part abstract-part
 signoff-top: final-top signoff-part
 	-$(SIGNOFF) run signoff/psr_top.toml -j $(CORES) --out build/signoff/psr_top --record
 
-own-checks: scan-shift reset-sim reset-sim-netlist flat-timing clock-tree grid-current trunk-report check-floorplan \
+own-checks: scan-shift reset-sim reset-sim-netlist flat-timing clock-tree grid-current trunk-report check-floorplan check-floorplan-channel-bad \
 	check-grade
 
 # A level whose sign-off fails still gets the other level's run and the own checks; the verdicts are judged last.

@@ -3,7 +3,7 @@
 CHECKS_LOG = build/checks
 
 .PHONY: port-budget lef-tables power-breakdown power-breakdown-bad check-grade check-grade-bad scan-shift scan-shift-bad flat-timing flat-timing-estimate clock-tree clock-tree-estimate clock-tree-bad \
-	clock-tree-skew-bad grid-current grid-current-bad reset-sim-netlist reset-sim-netlist-bad
+	clock-tree-skew-bad grid-current grid-current-bad reset-sim-netlist reset-sim-netlist-bad slew-report
 
 # Scan shift through every chain of both levels
 scan-shift:
@@ -141,3 +141,13 @@ power-breakdown-bad:
 # SRAM reads on the workload bench against the reads whose data is used, with a monitor bound into the RTL
 sram-use:
 	scripts/sram_use.sh
+
+# Ten worst data pin slews of each level on sign-off's parasitics at the aged slow corner
+slew-report:
+	@mkdir -p $(CHECKS_LOG)
+	@for level in psr_part psr_top; do \
+		SLEW_CORNER=slow_1p08V_125C_eol SLEW_SPEF=build/signoff/$$level/parasitics/slow_1p08V_125C_eol.spef PSR_LEVEL=$$level \
+			openroad -threads 4 -no_splash -exit scripts/slew_report.tcl >$(CHECKS_LOG)/slew_$$level.log 2>&1 \
+			|| { tail -5 $(CHECKS_LOG)/slew_$$level.log; echo "slew: FAILED on $$level"; exit 1; }; \
+		grep '^slew:' $(CHECKS_LOG)/slew_$$level.log; \
+	done

@@ -1099,6 +1099,18 @@ The grid-current check (``make grid-current``) finds the densest segment at
 near the north edge, and the partition's at 14.7% (``VDD`` Metal1), in run
 ``release_1_3``.
 
+That rail is the top row's ``VSS`` rail over the north-east partition, and in
+``release_1_3`` it had no supply via for 998 um east of the spine's last strap
+at x = 1,441.4 um. The east channel's ``VSS`` strap ended at the rail below,
+so the 41 cells east of the segment, five clock leaf buffers among them,
+returned their 0.117 mA along the rail to that strap, 28.8 um away. Sign-off's
+IR analysis carries the current through the cells' ``VSS`` pin fingers, and
+the check judges the 0.26 um finger of the inverter there, where the rail's
+0.44 um width would give 26.5%. With the east channel strap added in run
+``top_tree_1``, the rail takes 0.012 mA at its east end and the segment
+carries 0.104 mA, 40.0% of the limit. The rest would need supply straps in
+the north channel over the east partitions.
+
 Power
 ~~~~~
 

@@ -5,6 +5,10 @@ set build [expr {[info exists ::env(PSR_BUILD)] ? $::env(PSR_BUILD) : "build/$le
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 source flow/$level/settings.tcl
+# Slew margin of every repair_design in percent of the limit, unless the level sets its own
+if {![info exists repair_slew_margin]} {
+    set repair_slew_margin 20
+}
 set_thread_count 4
 
 # Time the functional mode at the aged slow corner unless told otherwise, with the scan enable free

@@ -559,6 +559,14 @@ detailed_placement
 set clock_tree_built 1
 read_sdc flow/$level.sdc
 set_false_path -setup -from [get_ports scan_en]
+# Time the clock nets below the trunk with clock_wire_layer's resistance and capacitance, where the level sets it.
+# The platform's clock wire model read the top's branch nets 0.18 ns slower than the extracted wires of run
+# release_1_3 against the partitions' clock pins, with a spread of 0.054 ns over the leaves. Metal4's model read
+# them within 0.014 ns, with a spread of 0.018 ns, though the routed nets lie mostly on Metal2 and Metal3 with their
+# long runs on Metal5 and TopMetal1.
+if {[info exists clock_wire_layer]} {
+    set_wire_rc -clock -layer $clock_wire_layer
+}
 estimate_parasitics -placement
 
 # Take each tree buffer of the largest size that drives less than clock_downsize_load down to clock_downsize_cell,
@@ -584,11 +592,198 @@ if {[info exists clock_downsize_load]} {
     puts "cts: $downsized tree buffers under [format %.0f [expr {$clock_downsize_load * 1e3}]] fF taken to $clock_downsize_cell"
 }
 
-# Delay every early leaf toward the late end of its clock's register arrivals, one buffer a round, until every
-# leaf lies within leaf_balance_window of the arrival that 98% of the registers reach. The buffer takes only the
-# loads that end on the leaf (leaf_loads). The tree builder balances
-# gated against free branches coarsely, the skew limit spans both levels, and sign-off holds the port registers
-# within 0.5 ns of the mean.
+# Delay all the level's own registers by tap_delay_stages buffers, one after every tap, to meet the registers of
+# the partitions, which the legs reach first and which add the partition's own clock latency
+proc delay_taps {} {
+    global tap_delay_stages taps clock_buffers clock_port psr_corners
+    set corner [lindex $psr_corners 0]
+    for {set stage 0} {[info exists tap_delay_stages] && $stage < $tap_delay_stages} {incr stage} {
+        foreach tap $taps {
+            set net [lindex $tap 1]
+            set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+            set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] : [continue]}}]
+            set name clock_delay_${stage}_[lsearch -exact $taps $tap]
+            insert_buffer -net [get_nets [$net getName]] -buffer_cell [lindex $clock_buffers end-1] -load_pins $loads \
+                -location [lmap value [[$driver getInst] getLocation] {ord::dbu_to_microns $value}] -buffer_name $name -net_name ${name}_net
+        }
+        estimate_parasitics -placement
+        puts [format "cts: %s registers at %.3f ns with %d buffers behind every tap" $clock_port \
+            [mean_clock_arrival $clock_port $corner] [expr {$stage + 1}]]
+    }
+}
+
+# Balance the level's own leaves against the partitions' registers, where the level sets leaf_balance_to_blocks.
+# The taps' delay and the level's own tree steps, which draw the trunk and the legs as fixed wires, then come
+# first, so that the balance sees every buffer between the port and the partitions' clock pins.
+set balance_to_blocks [expr {[info exists leaf_balance_to_blocks] && $leaf_balance_to_blocks}]
+if {$balance_to_blocks} {
+    foreach block_name $blocks {
+        source build/$block_name/clock_late_end.tcl
+    }
+    delay_taps
+    if {[file exists flow/$level/tree.tcl]} {
+        source flow/$level/tree.tcl
+    }
+    estimate_parasitics -placement
+}
+
+# Rise arrival of the router clock at a pin at the aged slow corner, on the current estimate
+proc clock_pin_arrival {name} {
+    global clock_port psr_corners
+    set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise]
+    return [sta::time_sta_ui [dict get $arrivals $clock_port [lindex $psr_corners 0]]]
+}
+
+# The later of the level's own late end and each partition's: the arrival that 98% of the level's registers reach,
+# and each partition's clock pin arrival plus the arrival that 98% of its registers reach after the pin
+proc balance_end {} {
+    global clock_port psr_corners macros block_late_end
+    set corner [lindex $psr_corners 0]
+    mean_clock_arrival $clock_port $corner
+    set times {}
+    foreach pin [get_pins -quiet [all_registers -clock_pins]] {
+        if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {[dict exists $arrivals $clock_port $corner]} { lappend times [sta::time_sta_ui [dict get $arrivals $clock_port $corner]] }
+    }
+    set times [lsort -real $times]
+    set late_end [lindex $times [expr {int(0.98 * ([llength $times] - 1))}]]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || [$master getName] in $macros} continue
+        set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin [$inst getName]/$clock_port] vertices] 0] rise]
+        if {![dict exists $arrivals $clock_port $corner]} { error "cts: no clock arrival at [$inst getName]/$clock_port" }
+        set late_end [expr {max($late_end, [sta::time_sta_ui [dict get $arrivals $clock_port $corner]] + $block_late_end)}]
+    }
+    return $late_end
+}
+
+# The clock input of a tree cell, or nothing for a cell that passes no clock on
+proc tree_input {inst} {
+    if {![regexp {^sg13g2_(buf|inv|[a-z]*lgcp)_} [[$inst getMaster] getName]]} { return "" }
+    foreach name {A CLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} { return $iterm }
+    }
+    return ""
+}
+
+# Each net of the router clock's tree below the taps, with the least gap between the late end and the arrival of
+# any register below it. A net that carries an SRAM clock gets no gap, since the SRAM clocks are aimed ahead of
+# their read registers below, and a tap delayed whole put the outbound map's clock 0.1 ns before its earliest read
+# register in a trial of this stage.
+proc branch_gaps {late_end} {
+    global clock_port psr_corners macros
+    set corner [lindex $psr_corners 0]
+    set sinks {}
+    foreach pin [get_pins -quiet [all_registers -clock_pins]] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$inst getMaster] isBlock]} continue
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {![dict exists $arrivals $clock_port $corner]} continue
+        lappend sinks [list [[sta::sta_to_db_pin $pin] getNet] [expr {$late_end - [sta::time_sta_ui [dict get $arrivals $clock_port $corner]]}]]
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $macros} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+                lappend sinks [list [$iterm getNet] 0.0]
+            }
+        }
+    }
+    set gaps {}
+    foreach sink $sinks {
+        lassign $sink net gap
+        for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+            set name [$net getName]
+            if {![dict exists $gaps $name] || $gap < [dict get $gaps $name]} { dict set gaps $name $gap }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [regexp {^clock_(tap|delay)_} [[$driver getInst] getName]]} break
+            set input [tree_input [$driver getInst]]
+            if {$input eq ""} break
+            set net [$input getNet]
+        }
+    }
+    return $gaps
+}
+
+# Delay whole branches of the router clock's tree ahead of single leaves, level by level from the taps down. A
+# branch whose registers all come more than leaf_balance_window before the late end gets a chain of small buffers in
+# front of its driver's clock input, as many as fit in the least gap below it, so that no register passes the late
+# end. On the leaves alone, the balance put 1463 delay buffers into the top's tree in a trial of this stage. Copies
+# of the driver in front of its loads drew 1.7 mW in run top_tree_1, since most of the branches run at the full
+# clock rate; a small buffer in front of the driver switches only the driver's input.
+if {$balance_to_blocks} {
+    set corner [lindex $psr_corners 0]
+    set level_nets {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^clock_(tap|delay)_} [$inst getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL"} continue
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] && ![regexp {^clock_delay_} [[[lindex $loads 0] getInst] getName]]} { lappend level_nets [$net getName] }
+    }
+    set branch_buffers 0
+    set branches 0
+    # Delay of one branch buffer, measured on the buffers of each level for the next
+    set step $leaf_balance_step
+    for {set depth 0} {$depth < 20 && [llength $level_nets]} {incr depth} {
+        set late_end [balance_end]
+        set gaps [branch_gaps $late_end]
+        set next_nets {}
+        set inserted {}
+        foreach name $level_nets {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || ![dict exists $gaps $name]} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[tree_input $inst] eq ""} continue
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next_nets [[$output getNet] getName] }
+                }
+            }
+            set gap [dict get $gaps $name]
+            if {$gap <= $leaf_balance_window} continue
+            set driver [[$net getFirstOutput] getInst]
+            set input [tree_input $driver]
+            if {$input eq ""} continue
+            set count [expr {min($leaf_balance_stages, int(floor($gap / $step)))}]
+            if {$count < 1} continue
+            set pins [list [get_pins [$driver getName]/[[$input getMTerm] getName]]]
+            set location [lmap value [$driver getLocation] {dbu $value}]
+            for {set stage 0} {$stage < $count} {incr stage} {
+                insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -buffer_cell [lindex $clock_buffers 1] \
+                    -load_pins $pins -location $location -buffer_name clock_branch_delay_${depth}_${branches}_$stage \
+                    -net_name clock_branch_delay_net_${depth}_${branches}_$stage
+                set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter direction==output]]
+                lappend inserted [get_full_name $buffer]
+                set pins [get_pins -of_objects $buffer -filter direction==input]
+                incr branch_buffers
+            }
+            incr branches
+        }
+        estimate_parasitics -placement
+        if {[llength $inserted]} {
+            # Bring the arrivals up to date first
+            mean_clock_arrival $clock_port $corner
+            set delays [lmap name $inserted {expr {[clock_pin_arrival $name/X] - [clock_pin_arrival $name/A]}}]
+            set step [expr {max(0.05, [tcl::mathop::+ {*}$delays] / [llength $delays])}]
+        }
+        puts [format "cts: branch level %d, late end %.3f ns, %d branches delayed by %d buffers so far, %.3f ns a buffer" \
+            $depth $late_end $branches $branch_buffers $step]
+        set level_nets [lsort -unique $next_nets]
+    }
+}
+
+# Delay every early leaf toward the late end of its clock's register arrivals, until every leaf lies within
+# leaf_balance_window of the arrival that 98% of the registers reach. The buffers take only the loads that end on
+# the leaf (leaf_loads). The tree builder balances gated against free branches coarsely, the skew limit spans both
+# levels, and sign-off holds the port registers within 0.5 ns of the mean. Where the level balances against its
+# partitions, the late end is the later of its own and each partition's clock pin arrival plus the partition's own
+# late end, as in the routed ECO, and each leaf gets the buffers for its whole gap in one round, leaf_balance_step a
+# buffer. One buffer a round left six leaves that hang straight on a tap 0.6 ns early after six rounds in the tree
+# stage of run release_1_3, and the ECO's window of 0.2 ns against the tree's 0.3 ns left 290 leaves to the ECO.
 set corner [lindex $psr_corners 0]
 foreach clock_name [concat $clock_port $other_clock_ports] {
     for {set round 0} {$round < $leaf_balance_rounds} {incr round} {
@@ -606,21 +801,45 @@ foreach clock_name [concat $clock_port $other_clock_ports] {
         }
         set all_times [lsort -real $all_times]
         set late_end [lindex $all_times [expr {int(0.98 * ([llength $all_times] - 1))}]]
+        set own_end $late_end
+        if {$balance_to_blocks && $clock_name eq $clock_port} {
+            foreach inst [$block getInsts] {
+                set master [$inst getMaster]
+                if {![$master isBlock] || [$master getName] in $macros} continue
+                set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin [$inst getName]/$clock_port] vertices] 0] rise]
+                if {![dict exists $arrivals $clock_port $corner]} { error "cts: no clock arrival at [$inst getName]/$clock_port" }
+                set late_end [expr {max($late_end, [sta::time_sta_ui [dict get $arrivals $clock_port $corner]] + $block_late_end)}]
+            }
+        }
         set delayed 0
+        set buffers 0
         dict for {name times} $leaves {
             set leaf_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-            if {$late_end - $leaf_mean <= $leaf_balance_window} continue
+            set gap [expr {$late_end - $leaf_mean}]
+            if {$gap <= $leaf_balance_window} continue
             set net [get_nets $name]
             set driver [get_pins -of_objects $net -filter direction==output]
             if {$driver eq ""} continue
+            set count 1
+            if {$balance_to_blocks} {
+                set count [expr {max(1, min($leaf_balance_stages, round(($gap - $leaf_balance_window / 2) / $leaf_balance_step)))}]
+            }
             set location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] {dbu $value}]
-            insert_buffer -net $net -buffer_cell [lindex $clock_buffers 1] -load_pins [leaf_loads $net] \
-                -location $location -buffer_name clock_leaf_delay_${clock_name}_${round}_$delayed \
-                -net_name clock_leaf_delay_net_${clock_name}_${round}_$delayed
+            set loads [leaf_loads $net]
+            for {set stage 0} {$stage < $count} {incr stage} {
+                set suffix [expr {$stage ? "_$stage" : ""}]
+                insert_buffer -net [get_nets -of_objects [lindex $loads 0]] -buffer_cell [lindex $clock_buffers 1] -load_pins $loads \
+                    -location $location -buffer_name clock_leaf_delay_${clock_name}_${round}_$delayed$suffix \
+                    -net_name clock_leaf_delay_net_${clock_name}_${round}_$delayed$suffix
+                # The next buffer goes in front of this one, which now drives the loads
+                set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter direction==output]]
+                set loads [get_pins -of_objects $buffer -filter direction==input]
+                incr buffers
+            }
             incr delayed
         }
-        puts [format "cts: %s round %d, mean %.3f ns, late end %.3f ns, %d of %d leaves delayed" $clock_name $round $mean \
-            $late_end $delayed [dict size $leaves]]
+        puts [format "cts: %s round %d, mean %.3f ns, late end %.3f ns (own %.3f ns), %d of %d leaves delayed by %d buffers" \
+            $clock_name $round $mean $late_end $own_end $delayed [dict size $leaves] $buffers]
         estimate_parasitics -placement
         if {!$delayed} break
     }
@@ -670,39 +889,48 @@ for {set index 0} {[$block findInst sram_clock_$index] ne "NULL"} {incr index} {
         [$macro getName] [rise_arrival $clock_pin] $stage [tcl::mathfunc::min {*}$captures]]
 }
 
+# Delay the fabric clock's tree to the router clock's registers. In shift mode both clock ports carry the scan
+# clock, so the bridge's crossing fields and the port registers of both clocks are timed against one another. A
+# fabric tree 1.5 ns shorter than the router's broke hold on the crossing fields and the port skew there. Buffers
+# go in one at a time right after the port, since each one's delay depends on what it drives.
+if {[info exists fabric_balance_stages]} {
+foreach other $other_clock_ports {
+    set port_term [$block findBTerm $other]
+    set box [[lindex [$port_term getBPins] 0] getBBox]
+    set at_x [dbu [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set at_y [expr {min(max([dbu [expr {([$box yMin] + [$box yMax]) / 2}]], $core_bottom + 5.0), $core_top - 5.0)}]
+    for {set stage 0} {$stage < $fabric_balance_stages} {incr stage} {
+        set target [expr {[mean_clock_arrival $clock_port $corner] - $fabric_balance_offset}]
+        set mean [mean_clock_arrival $other $corner]
+        puts [format "tree: %s registers at %.3f ns, aimed at %.3f ns" $other $mean $target]
+        if {$target - $mean < $balance_tolerance} break
+        set net [$port_term getNet]
+        set loads [lmap iterm [$net getITerms] {
+            expr {[$iterm isInputSignal] ? [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] : [continue]}
+        }]
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell $fabric_delay_cell -load_pins $loads \
+            -location [list $at_x $at_y] -buffer_name clock_fabric_delay_$stage -net_name clock_fabric_delay_net_$stage
+        estimate_parasitics -placement
+    }
+}
+}
+
 report_clock_skew
 catch {report_clock_latency -include_internal_latency}
 puts [format "cts: before repair WNS %.3f ns, TNS %.3f ns, hold %.3f ns" \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 
-# Delay all the level's own registers by tap_delay_stages buffers, one after every tap, to meet the registers of
-# the partitions, which the legs reach first and which add the partition's own clock latency. This stage's
-# placement estimate read the top's TopMetal1 legs 0.43 ns slower than the routed wires did (run top_final_10), so
-# the count comes from the routed wires, and the ECO then aims the level's registers at the partitions' late end
-# on the extracted wires.
-set corner [lindex $psr_corners 0]
-for {set stage 0} {[info exists tap_delay_stages] && $stage < $tap_delay_stages} {incr stage} {
-    foreach tap $taps {
-        set net [lindex $tap 1]
-        set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] : [continue]}}]
-        set name clock_delay_${stage}_[lsearch -exact $taps $tap]
-        insert_buffer -net [get_nets [$net getName]] -buffer_cell [lindex $clock_buffers end-1] -load_pins $loads \
-            -location [lmap value [[$driver getInst] getLocation] {dbu $value}] -buffer_name $name -net_name ${name}_net
+# The taps' delay and the level's own tree steps, where the balance did not take them first
+if {!$balance_to_blocks} {
+    delay_taps
+    if {[file exists flow/$level/tree.tcl]} {
+        source flow/$level/tree.tcl
     }
-    estimate_parasitics -placement
-    puts [format "cts: %s registers at %.3f ns with %d buffers behind every tap" $clock_port \
-        [mean_clock_arrival $clock_port $corner] [expr {$stage + 1}]]
-}
-
-# The level's own tree steps, where it has them
-if {[file exists flow/$level/tree.tcl]} {
-    source flow/$level/tree.tcl
 }
 
 # Repair setup, then hold at both aged corners, then legalize
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin $repair_slew_margin -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin

@@ -317,7 +317,7 @@ for {set round 1} {$round <= $eco_rounds && [total $best_counts]} {incr round} {
     # third round with RSZ-0074 on a net that no earlier round had touched.
     unset_case_analysis [get_ports test_mode]
     if {[catch {
-        repair_design -slew_margin 20 -cap_margin 20
+        repair_design -slew_margin $repair_slew_margin -cap_margin 20
         set_case_analysis 0 [get_ports test_mode]
         repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
         repair_timing -hold -hold_margin $eco_hold_margin

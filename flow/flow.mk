@@ -19,7 +19,7 @@ TOP_INPUTS = flow/psr_top/settings.tcl flow/psr_top.sdc $(GRADE_FILES) build/psr
 	build/psr_part/clock_late_end.tcl
 
 .PHONY: grade synth-part place-part route-part final-part abstract-part synth-top place-top route-top final-top backend \
-	trunk-report trunk-report-bad ci-flow check-floorplan check-floorplan-bad
+	trunk-report trunk-report-bad ci-flow check-floorplan check-floorplan-bad check-floorplan-channel-bad
 
 # Grade set-up
 grade: $(GRADE_FILES)
@@ -142,6 +142,10 @@ check-floorplan-bad:
 	else \
 		echo "check: the bad settings were not caught"; exit 1; \
 	fi
+
+# The top's case needs the placed top, which CI does not build
+check-floorplan-channel-bad:
+	@mkdir -p $(CHECKS_LOG)
 	@echo "check: a channel limit below the top's channels must fail"
 	@openroad -python -exit scripts/check_floorplan.py build/psr_top/4_place.odb tests/cases/floorplan_bad_channel.tcl \
 		>$(CHECKS_LOG)/floorplan_bad_channel.log 2>&1; status=$$?; \

@@ -19,6 +19,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $supply_strap_width -spacing $channel_strap_spacing \
     -pitch $supply_strap_pitch -offset $channel_strap_offset
+# Add the east channel's VSS strap, which the pair pattern puts 2.9 um from the east partitions and pdngen drops.
+# Its channel repair strap ends below the north and above the south rails, which were then fed from the spine
+# alone over 998 um, and the north rail carried 44.9% of its Metal1 limit in run release_1_3.
+set core_width [ord::dbu_to_microns [[$block getCoreArea] dx]]
+add_pdn_stripe -grid core -layer TopMetal1 -width $supply_strap_width -pitch $supply_strap_pitch \
+    -offset [expr {$core_width - $channel_strap_offset}] -nets VSS -number_of_straps 1
 add_pdn_stripe -grid core -layer TopMetal2 -width $top_strap_width -pitch $top_strap_pitch -offset [expr {$top_strap_pitch / 4}] \
     -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}

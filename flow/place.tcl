@@ -278,14 +278,14 @@ estimate_parasitics -placement
 # Free the test mode strap while repairing, because the repair skips a net that case analysis holds,
 # and the strap still has slew, capacitance and fanout limits.
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin $repair_slew_margin -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 puts "place: repairing setup with a margin of $place_setup_margin ns"
 repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100
 
 # Repair again what the setup repair resized or unbuffered
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin $repair_slew_margin -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 
 # Legalize

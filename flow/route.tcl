@@ -78,7 +78,7 @@ puts "route: $split nets split beside the SRAMs"
 # incremental route (GRT-0232), so the last repair runs on the routed wires in the ECO stage.
 estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin $repair_slew_margin -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 # Keep every buffer through setup repair, which would otherwise remove the split buffers and join the nets across
 # the SRAMs again
@@ -88,7 +88,7 @@ repair_timing -hold -hold_margin $hold_margin
 # the top in run top_final_6
 if {[info exists repair_after_hold] && $repair_after_hold} {
     unset_case_analysis [get_ports test_mode]
-    repair_design -slew_margin 20 -cap_margin 20
+    repair_design -slew_margin $repair_slew_margin -cap_margin 20
     set_case_analysis 0 [get_ports test_mode]
 }
 global_connect

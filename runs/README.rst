@@ -510,6 +510,26 @@ the figure.
      - 0
      - 4,478,574 (87%)
      - 2026-12-25
+   * - ``top_tree_1`` (:doc:`top_tree_1`)
+     - psr_top
+     - sign-off, FAIL: power 36.942 mW over the 36.88 mW goal; on the partition of ``release_1_3``
+     - 0.142
+     - 0.000
+     - 0.070
+     - 0
+     - 0
+     - 4,470,819 (87%)
+     - 2026-12-25
+   * - ``part_slew_1`` (:doc:`part_slew_1`)
+     - psr_part
+     - routed ECO, not kept; 51 pins over 1 ns before the ECO; flow's figures
+     - 0.048
+     - 0.000
+     - 0.040
+     - -
+     - 0
+     - -
+     - 2026-12-25
 
 ``part_final_1`` to ``part_final_9``, ``part_final_11``, ``top_final_2``,
 ``top_final_4`` and the later top runs that reached sign-off give sign-off's

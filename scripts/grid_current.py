@@ -163,6 +163,7 @@ def judge(block, limits, kinds, net, path):
     via_current = collections.defaultdict(float)
     via_cut_layer = {}
     unmatched = []
+    worst_wire = None
     rows = 0
     with open(path, newline="") as stream:
         reader = csv.reader(stream)
@@ -190,6 +191,8 @@ def judge(block, limits, kinds, net, path):
                     unmatched.append(f"line {number} on {layer0} at {where}")
                     continue
                 density = milliamps / width
+                if worst_wire is None or density / limits[layer0] > worst_wire[0]:
+                    worst_wire = (density / limits[layer0], layer0, x0, y0, x1, y1, milliamps, width)
                 results.append((density / limits[layer0], layer0, f"{density:.3f} mA/um on {width:.2f} um",
                                 limits[layer0], "mA/um", f"{where} to ({x1:.3f}, {y1:.3f})"))
                 continue
@@ -220,7 +223,97 @@ def judge(block, limits, kinds, net, path):
         for text in unmatched[:10]:
             say(f"{net}: no layout shape under {text}")
         fail(f"{net}: {len(unmatched)} segments lie on no shape of the layout, so their width is unknown")
-    return results
+    return results, worst_wire
+
+
+# Read each instance's power from the sign-off power step
+def read_powers(path):
+    powers = {}
+    if not os.path.isfile(path):
+        return powers
+    with open(path) as stream:
+        rows = csv.DictReader(stream, delimiter="\t")
+        for row in rows:
+            powers[row["instance"]] = float(row["total_w"])
+    return powers
+
+
+# Trace the worst wire segment back to its rail, the rail's supply vias and the cells that draw through it
+def trace(block, net, path, segment, limits, supply):
+    share, layer, x0, y0, x1, y1, milliamps, width = segment
+    say(f"{net}: tracing the worst {layer} segment, {milliamps:.4f} mA on {width:.2f} um at ({x0:.3f}, {y0:.3f})")
+    scale = block.getDbUnitsPerMicron()
+
+    # Rail under the segment
+    rail = None
+    for swire in block.findNet(net).getSWires():
+        for box in swire.getWires():
+            if box.isVia() or box.getTechLayer().getName() != layer:
+                continue
+            shape = (box.xMin() / scale, box.yMin() / scale, box.xMax() / scale, box.yMax() / scale)
+            if shape[2] - shape[0] <= shape[3] - shape[1]:
+                continue
+            if (inside(shape, x0, y0) or inside(shape, x1, y1)) and (rail is None or shape[2] - shape[0] > rail[2] - rail[0]):
+                rail = shape
+    if rail is None:
+        say(f"{net}: the segment lies on no horizontal {layer} wire of the grid")
+        return
+    rail_y = (rail[1] + rail[3]) / 2
+    rail_width = rail[3] - rail[1]
+    x = (x0 + x1) / 2
+    say(f"{net}: rail at y {rail_y:.2f} from x {rail[0]:.2f} to {rail[2]:.2f}, {rail_width:.2f} um wide")
+    say(f"{net}: the same current on the rail's width is {100 * milliamps / rail_width / limits[layer]:.1f}% of the limit")
+
+    # Supply vias from the rail, with their currents
+    vias = collections.defaultdict(float)
+    with open(path, newline="") as stream:
+        reader = csv.reader(stream)
+        next(reader)
+        for row in reader:
+            if (row[0] == layer) == (row[3] == layer):
+                continue
+            index = 1 if row[0] == layer else 4
+            if inside(rail, float(row[index]), float(row[index + 1])):
+                vias[float(row[5 - index])] += abs(float(row[6])) * 1e3
+    places = sorted(vias)
+    say(f"{net}: {len(places)} supply vias on the rail: " + ", ".join(f"{place:.2f} ({vias[place]:.4f} mA)" for place in places))
+    west = max((place for place in places if place <= x), default=None)
+    east = min((place for place in places if place > x), default=None)
+    low = rail[0] if west is None else west
+    high = rail[2] if east is None else east
+    say(f"{net}: nearest via west {'none' if west is None else f'{west:.2f}, {x - west:.1f} um away'}, "
+        f"east {'none' if east is None else f'{east:.2f}, {east - x:.1f} um away'}")
+    say(f"{net}: {high - low:.1f} um of the rail from {low:.2f} to {high:.2f} has no via")
+    gaps = [right - left for left, right in zip(places, places[1:])]
+    if gaps:
+        say(f"{net}: via spacing along the rail from {min(gaps):.1f} to {max(gaps):.1f} um")
+
+    # Cells on the rail between the two vias
+    powers = read_powers(os.path.join(os.path.dirname(os.path.dirname(path)), "power", "instances.tsv"))
+    if not powers:
+        say(f"{net}: no power/instances.tsv beside the current file, so the cells are not summed")
+        return
+    sides = {"west": [], "east": []}
+    for iterm in block.findNet(net).getITerms():
+        inst = iterm.getInst()
+        box = inst.getBBox()
+        if inst.getMaster().isBlock() or not (box.yMin() / scale - TOLERANCE <= rail_y <= box.yMax() / scale + TOLERANCE):
+            continue
+        if abs(box.yMin() / scale - rail_y) > rail_width and abs(box.yMax() / scale - rail_y) > rail_width:
+            continue
+        middle = (box.xMin() + box.xMax()) / 2 / scale
+        if not low <= middle <= high:
+            continue
+        name = inst.getName().replace("\\", "")
+        amps = powers.get(name, 0.0) / supply
+        if amps <= 0:
+            continue
+        sides["west" if middle < x else "east"].append((amps, name, inst.getMaster().getName(), middle))
+    for side, cells in sides.items():
+        total = sum(cell[0] for cell in cells)
+        say(f"{net}: {len(cells)} drawing cells on the rail {side} of the segment take {total * 1e3:.4f} mA")
+        for amps, name, master, middle in sorted(cells, reverse=True)[:5]:
+            say(f"{net}:   {name} ({master}) at x {middle:.1f}: {amps * 1e3:.4f} mA")
 
 
 def main():
@@ -229,6 +322,8 @@ def main():
     parser.add_argument("--csv", action="append", help="NET=FILE, a current file to judge instead of sign-off's")
     parser.add_argument("--odb", help="the layout of the current files")
     parser.add_argument("--def", dest="def_file", help="a DEF layout, read with the technology LEF")
+    parser.add_argument("--trace", action="store_true", help="trace each net's worst wire segment to its rail, vias and cells")
+    parser.add_argument("--supply", type=float, default=1.2, help="the supply that turns cell power into current, in volts")
     parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
     arguments = parser.parse_args()
 
@@ -267,10 +362,12 @@ def main():
             odb.read_db(db, layout)
         block = db.getChip().getBlock()
         for net, path in files.items():
-            results = judge(block, limits, kinds, net, path)
+            results, worst_wire = judge(block, limits, kinds, net, path)
             worst = max(results)
             say(f"{net}: worst {worst[1]} at {100 * worst[0]:.1f}% of its limit")
             everything += [(result[0], block.getName(), net) + result[1:] for result in results]
+            if arguments.trace and worst_wire:
+                trace(block, net, path, worst_wire, limits, arguments.supply)
 
     # Print the worst ten and judge
     everything.sort(reverse=True)

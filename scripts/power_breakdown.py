@@ -20,7 +20,7 @@ import sys
 CLOCK_CLASSES = (
     ("trunk, taps and legs", r"^clock_(trunk|tap|leg)_"),
     ("delay buffers, routed ECO", r"^clock_eco_"),
-    ("delay buffers, tree stage", r"^(delaybuf_|clock_leaf_delay_|clock_delay_|clock_fabric_delay_|sram_clock_delay_|clock_root_delay_)"),
+    ("delay buffers, tree stage", r"^(delaybuf_|clock_leaf_delay_|clock_branch_delay_|clock_delay_|clock_fabric_delay_|sram_clock_delay_|clock_root_delay_)"),
     ("dummy loads of the tree builder", r"^clkload\d+$"),
     ("tree buffers", r""),
 )

@@ -65,6 +65,12 @@ set pin_driver_span 40.0
 set move_sram_receivers 1
 # Setup margin of the placement repair
 set place_setup_margin 0.0
+# Slew margin of every design repair, placement to ECO, in percent of the 1 ns limit. At 20%, a sg13g2_buf_1 kept
+# a reset net of the chip-link port at 0.77 ns on placement estimates, across the inbound map to the read registers
+# at its halo edge. The route stage split the net beside the map, the ECO rerouted it, and it ended at 0.998 ns on
+# the extracted wires of run release_1_3, 30% over the estimate. With 35% at placement alone, a sg13g2_buf_1 that
+# the ECO's repair put in front of four antenna diodes and two buffers ended at 0.957 ns (run top_tree_1).
+set repair_slew_margin 35
 
 # Clock tree
 set other_clock_ports {clk_fabric}
@@ -109,8 +115,15 @@ set sram_clock_stages 12
 set tap_delay_stages 1
 set balance_tolerance 0.05
 set hold_margin 0.03
+# The leaves are balanced against the partitions' registers, on Metal4's wire model for the clock nets, to within
+# 0.15 ns of their late end, which leaves the routed ECO's 0.2 ns window for the estimate's error (flow/cts.tcl). A
+# sg13g2_buf_4 delay buffer gave 0.13 to 0.17 ns at the aged slow corner in run part_trial_3.
+set leaf_balance_to_blocks 1
+set clock_wire_layer Metal4
 set leaf_balance_rounds 6
-set leaf_balance_window 0.3
+set leaf_balance_window 0.15
+set leaf_balance_step 0.13
+set leaf_balance_stages 10
 
 # Routing
 # Metal2 at 0.5 and Metal4 at 0.1, from 0.65 and 0.15: the channels beside the maps carry the north partitions'
@@ -135,10 +148,12 @@ set eco_hold_margin 0.05
 # Fabric clock delayed to the router clock's registers, one buffer at a time (flow/psr_top/tree.tcl)
 set fabric_balance_stages 24
 set fabric_delay_cell sg13g2_buf_4
-# Aim the fabric registers this far below the router registers. Placement estimates put every clock wire on one
-# layer's RC, which reads the router clock's TopMetal1 trunk slow: in run top_final_2 the router registers read
-# 2.80 ns at the tree and 2.41 ns routed, the fabric registers 2.84 ns and 2.91 ns.
-set fabric_balance_offset 0.45
+# Aim the fabric registers this far below the router registers. The tree stage balances once the trunk is drawn,
+# and its estimate takes the drawn TopMetal1 nets as ideal wires, which reads the router registers 0.17 ns early:
+# on Metal4's wire model the 5_cts database of run release_1_3 read 1.991 ns for the router registers and 2.135 ns
+# for the fabric registers, and its routed wires 2.159 and 2.123 ns. The offset puts the fabric registers 0.05 ns
+# before the router registers once routed.
+set fabric_balance_offset -0.1
 
 # Crossings of the maps: each net's crossing buffer goes to the channel on the side nearer its pins, and a clock
 # tree buffer across a map from its driver hangs on the nearest tap (flow/cts.tcl, flow/route.tcl)

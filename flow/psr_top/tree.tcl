@@ -1,28 +1,4 @@
-# Top tree steps, sourced by the clock tree stage after the router clock's balance
-
-# Delay the fabric clock's tree to the router clock's registers. In shift mode both clock ports carry the scan
-# clock, so the bridge's crossing fields and the port registers of both clocks are timed against one another. A
-# fabric tree 1.5 ns shorter than the router's broke hold on the crossing fields and the port skew there. Buffers
-# go in one at a time right after the port, since each one's delay depends on what it drives.
-foreach other $other_clock_ports {
-    set port_term [$block findBTerm $other]
-    set box [[lindex [$port_term getBPins] 0] getBBox]
-    set at_x [dbu [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set at_y [expr {min(max([dbu [expr {([$box yMin] + [$box yMax]) / 2}]], $core_bottom + 5.0), $core_top - 5.0)}]
-    for {set stage 0} {$stage < $fabric_balance_stages} {incr stage} {
-        set target [expr {[mean_clock_arrival $clock_port $corner] - $fabric_balance_offset}]
-        set mean [mean_clock_arrival $other $corner]
-        puts [format "tree: %s registers at %.3f ns, aimed at %.3f ns" $other $mean $target]
-        if {$target - $mean < $balance_tolerance} break
-        set net [$port_term getNet]
-        set loads [lmap iterm [$net getITerms] {
-            expr {[$iterm isInputSignal] ? [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] : [continue]}
-        }]
-        insert_buffer -net [get_nets [$net getName]] -buffer_cell $fabric_delay_cell -load_pins $loads \
-            -location [list $at_x $at_y] -buffer_name clock_fabric_delay_$stage -net_name clock_fabric_delay_net_$stage
-        estimate_parasitics -placement
-    }
-}
+# Top tree steps, sourced by the clock tree stage ahead of the router clock's balance
 
 # Draw the trunk, the branch and the legs as fixed TopMetal1 wires at the grade's double width. Each net is made
 # special, so that neither router touches it, nor the antenna repair on global routes, which destroys the wires

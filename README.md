@@ -34,6 +34,28 @@ breakdown before and after; run record `release_1_3` has the release run.
 
 <img src="runs/psr_top.png" width="240" alt="Routed psr_top">
 
+**Since release 1.3 (work toward release 1.4, not yet released).** The
+checkout's flow, bench and documents have moved on from release 1.3, and no
+clean-clone run of them has been made. The release 1.3 figures in the targets
+table below stay those of run `release_1_3`; the runs since then are:
+
+- The bench has new tests for three surviving mutants (partition 9 and 27,
+  top 23), and the design review table argues the four that no top port can
+  show (partition 0 and 22, top 5 and 29). With sign-off's `--only
+  lock,design,bench,coverage,mutants`, each level's own bench catches 28 of 30
+  of the release 1.3 draws.
+- Run `top_tree_1` (top only, on the partition of `release_1_3`): the tree
+  stage balances the top's registers against the partitions' late end, so
+  the routed ECO delays 0 leaves with 1 buffer (290 leaves and 305 buffers in
+  `release_1_3`); the placement repair keeps a 35% slew margin, which
+  removes the 0.998 ns reset net; the east channel's `VSS` strap takes the
+  grid's worst segment from 44.9% to 40.0%. Every timing, electrical, layout
+  and function check passes, but sign-off fails on power (36.942 mW against
+  the 36.88 mW goal), and the worst data pin is 0.957 ns. Run records
+  `top_tree_1` and `part_slew_1` give the causes and figures.
+- `check-floorplan` now measures the channels between the top's partitions
+  (20.16 um on the placed database of `release_1_3`, limit 30 um).
+
 ## Targets
 
 | Target | Limit | Measured | Run |
@@ -58,7 +80,7 @@ breakdown before and after; run record `release_1_3` has the release run.
 | Partition utilization at floorplan | 54% | 54.2% | `check-floorplan` on `release_1_3` |
 | Cells, partition / top (synthesis, buffers and ties left out) | planned 16,000 / 12,500, ceiling 32,000 / 25,000 | 7,674 / 13,541 | sign-off of `release_1_3` |
 | Die area, partition / top | goals <= 960,000 / 5,220,000 um2 | 947,430 / 5,156,445 um2 | sign-off `goals` |
-| Top channels | <= 30 um | 20.16 um between the partition rows, read from the placed database; no check measures it | `top_final_5` layout, same floorplan |
+| Top channels | <= 30 um | 20.16 um between the partition rows | `check-floorplan` on the placed database of `release_1_3` |
 | Clock trunks, partition / top | double width on Metal5 / TopMetal1 | met on both, legs included | `trunk-report` on `release_1_3` |
 | DRC, LVS, antennas, router markers | clean | clean on both levels | sign-off of `release_1_3` |
 | Scan shift through every chain | pattern out after the chain length | 4 partition chains of 376, 376, 376 and 375; 20 top chains (16 through the partitions, and 1643, 1643, 1642 and 100) pass | `scan-shift` |
@@ -80,10 +102,12 @@ and skew across both levels over every sink; the top's clock legs drawn on
 double-width TopMetal1 with the trunk report passing; the power goal of
 36.88 mW for the router on the workload run.
 
-Open: no target is open. The pending list (`tb/pending`, which the locked
-copy holds) has no row of the project's. Thin margins: the top's worst data
-pin slew is 0.998 ns against 1.0 ns, its worst hold 85 ps and its setup 126
-ps; the partition's setup slack is 139 ps.
+Open: no target of release 1.3 is open. The pending list (`tb/pending`,
+which the locked copy holds) has no row of the project's. Thin margins: the
+top's worst data pin slew is 0.998 ns against 1.0 ns, its worst hold 85 ps
+and its setup 126 ps; the partition's setup slack is 139 ps. The checkout's
+own flow is not signed off: its last judged top run, `top_tree_1`, fails
+sign-off on power (36.942 mW against the 36.88 mW goal).
 
 Known weaknesses, listed plainly:
 - In release 1.2 the routed ECO read the top's worst chip-link input path
@@ -94,44 +118,46 @@ Known weaknesses, listed plainly:
   each round's wires. The trim stage (`flow/trim.tcl`) stays as a guard on
   the setup margin, and its own hold check is still made in a two-corner
   session.
-- The top's worst data pin slew is 0.998 ns against the 1.0 ns limit, at
-  the input of an SRAM crossing buffer (`crossing_buffer_20916575`, an
-  `sg13g2_buf_4`) on a reset net of the chip-link port that an
-  `sg13g2_buf_1` from placement drives, at both slow corners. The ECO
-  upsizes drivers of pins over 0.95 ns only once some pin is over 1 ns, so
-  it left this one. It was 0.867 ns in release 1.2.
+- In release 1.3 the top's worst data pin slew is 0.998 ns against the 1.0
+  ns limit, on a reset net of the chip-link port that an `sg13g2_buf_1` from
+  placement drives across the inbound map; the route stage split the net
+  beside the map and the ECO rerouted it. A 35% margin in the placement
+  repair removed it in run `top_tree_1`, whose worst pin is 0.957 ns on a net
+  that the ECO's own repair made, so the margin now applies to every repair
+  of the top. The partition's worst pin is 0.869 ns, but its routed database
+  has 66 pins over 1 ns, which its ECO repairs; the placement margin alone did
+  not change that (run `part_slew_1`), since those nets come from the route
+  stage's split beside the trace banks.
 - The partition's ECO holds back a leaf whose registers launch a path with
   less setup slack than its delay and 0.15 ns (since commit 34b3ee7). Four
   leaves stay more than 0.2 ns before the partition's late end. They count
   in the port register skew (0.103 ns) and in the skew across the levels
   (0.503 ns), both within their limits.
-- The top's ECO delays 290 leaves to meet the partitions' late end (197 in
-  release 1.2), since the partition's late end moved 0.029 ns later. The
-  top's own power did not come down: the whole saving is in the partitions.
-- The top's leaf balance delays the same six leaves in every round without
-  raising them.
-- The grid-current check's worst segment (44.9%, 30.4% in release 1.2) lies
-  on the top row's `VSS` Metal1 rail between the `VSS` pins of two
-  `sg13g2_inv_1` cells that draw 12 and 14 nW; the 0.117 mA through it
-  does not come from a load beside it, and no supply via lies within 6 um.
-  The current file of sign-off's IR analysis was read as written; whether
-  the figure is an artefact of that analysis was not settled.
-- Surviving mutants, with no new test in this release (the bench is in the
-  locked copy; a new test goes in a new file). The causes below come from
-  reading each mutant's RTL line, not from a simulation of it: partition
-  mutant 9 clocks the revision counter's gate (`rtl/psr_clock_gate.sv` line
-  9) on the inverted clock, which the bench's simulation without cell delays
-  does not show; top mutant 5 leaves the BIST boundary register `port` of
-  partition 1 without reset (`rtl/psr_part_bist.sv` line 45), and no bench
-  test reads it before the bus loads it; top mutant 23 enables the forward
-  table on every issued word, not only spikes (`rtl/psr_lookup.sv` line
-  85), and the data of those extra reads is not used; top mutant 29 stops a
-  register write from clearing the marker error count of partition 0
-  (`rtl/psr_part_cfg.sv` line 134), which no bench test checks. At a release, sign-off counts each level's own
-  bench alone: 86.7% for the partition against 85%, where mutants 0
-  (`cfg_ack` without reset), 22 (bit 4 of the reverse flags inverted in the
-  crossbar receiver) and 27 (the lookup's drop blind to posts) also survive;
-  the top's bench catches all three.
+- In release 1.3 the top's ECO delays 290 leaves with 305 buffers (1.907 mW)
+  to meet the partitions' late end, because the tree stage balanced the top's
+  leaves against the top's own late end only, on a clock wire model that read
+  the TopMetal1 trunk 0.5 ns slow. Its leaf balance delayed the same six
+  leaves every round: they hang straight on a tap, 1.0 ns early, and took one
+  buffer a round. Since run `top_tree_1` the tree stage balances against the
+  partitions' late end, delays whole branches first and gives each leaf its
+  whole gap at once, and the ECO delays no leaf; but the branch delays drew
+  more power than the ECO's buffers had.
+- In release 1.3 the grid-current check's worst segment (44.9%) lies on the
+  top's north `VSS` rail, which had no supply via for 998 um east of the
+  spine, since pdngen dropped the east channel's `VSS` strap; the current is
+  that of the 41 cells east of the segment returning to the spine, and the
+  check reads it on a 0.26 um pin finger (26.5% on the rail's width). With
+  the strap added (run `top_tree_1`) the figure is 40.0%. The integration
+  notes give the cause beside the figure.
+- Mutants of the release 1.3 draws: the bench now catches partition mutants
+  9 and 27 and top mutant 23 on each level's own bench. Four stay alive, with
+  their equivalence argued in the design review table but not proved by a
+  tool: partition 0 (`cfg_ack` without reset) and 22 (bit 4 of the reverse
+  flags inverted), which change the partition's own ports only where the top
+  never drives them and which the partition bench catches; top 5 (the BIST
+  boundary register `port` of partition 1 without reset) and top 29 (a
+  register write no longer clears partition 0's marker error count, which is
+  never non-zero in operation the specification allows).
 - The issue of a stray congestion report in the checkout's root was looked
   for: the release clone's root held none after the whole run (`git status
   --ignored` lists only `build/`).
@@ -156,6 +182,7 @@ Icarus Verilog (version 13 for the reset simulation of the final netlists), KLay
 | `make handoff` | Every view of both levels from the final databases and sign-off runs, Liberty models of modes `func` and `shift` included, with a manifest; `make handoff-check` checks a hand-off folder and `make handoff-bad` shows that check failing on broken views |
 | `make port-budget` | Worst arrival, required time and slack of each interface of both levels on their sign-off data (`scripts/budget_table.py` puts them into the integration notes) |
 | `make lef-tables HANDOFF_OUT=DIR RUN=NAME` | Pin and supply strap tables of the integration notes from a hand-off's LEF |
+| `make slew-report` | The ten worst data pin slews of each level on its sign-off parasitics at `slow_1p08V_125C_eol` |
 | `make power-breakdown` | Each level's sign-off power by group, with the workload's clock gate and SRAM activity; `make power-breakdown-bad` shows its sum check failing |
 | `make sram-use` | SRAM reads on the bench test `workload` against the reads whose data is used, with a monitor bound into the RTL |
 | `openroad -exit scripts/clock_power_estimate.tcl` | Clock network power of one stage's database on a sign-off run's workload activity, with placement parasitics (`PSR_LEVEL`, `PSR_CORNER=typ_1p20V_25C`, `ESTIMATE_ODB`, `ESTIMATE_ACTIVITY`) |
