@@ -520,6 +520,16 @@ the figure.
      - 0
      - 4,470,819 (87%)
      - 2026-12-25
+   * - ``top_tree_2`` (:doc:`top_tree_2`)
+     - psr_top
+     - final database, not signed off; slews read on the flow's extraction; flow's figures
+     - 0.244
+     - 0.000
+     - 0.315
+     - 0
+     - 0
+     - 4,471,593 (87%)
+     - 2026-12-25
    * - ``part_slew_1`` (:doc:`part_slew_1`)
      - psr_part
      - routed ECO, not kept; 51 pins over 1 ns before the ECO; flow's figures
