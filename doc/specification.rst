@@ -621,13 +621,13 @@ the nearest to the planned top. The router then has about 42,700 cells in all.
 On the RTL frozen after the decay stage change (RTL freeze), the partition
 synthesizes to 7,674 logic cells (1,503 flip-flops) and the top to 13,541
 (5,028 flip-flops), 44,237 in all with four partitions (sign-off figures
-``logic_cells`` and ``all_levels_cells`` of run ``release_1_3``, equal to those
+``logic_cells`` and ``all_levels_cells`` of run ``release_1_4``, equal to those
 of release 1.2's run ``release_1_2``). Before that change, the partition
 had 7,230 cells (run ``part_final_5``).
 The locked cell ceilings (32,000 for the partition and 25,000 for the top) are
 unchanged. At 54% the partition die is 923.04 x 1,026.42 um (947,427 um2),
 and the top die 2,440.32 x 2,113.02 um (5,156,445 um2) with a 554.2 um spine and
-20 um channels (run ``release_1_3``; the floorplan has not changed since runs
+20 um channels (run ``release_1_4``; the floorplan has not changed since runs
 ``part_final_5`` and ``top_final_4``).
 
 RTL freeze
@@ -641,7 +641,7 @@ with its registers clocked about 1.0 ns late, which put the skew across both
 levels over its limit. The RTL is frozen again at that commit. After the
 freeze, an RTL change needs a reason from a report, a review finding or a
 failing test, and its commit gives that reason. A miss that remains at sign-off is listed with its
-cause in the pending list ``tb/pending``; none remains after run ``release_1_3``.
+cause in the pending list ``tb/pending``; none remains after run ``release_1_4``.
 
 Model checking
 --------------

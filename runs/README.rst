@@ -540,6 +540,36 @@ the figure.
      - 0
      - -
      - 2026-12-25
+   * - ``top_tree_3`` (:doc:`top_tree_3`)
+     - psr_top
+     - final database; sign-off, PASS, of the same databases in ``release_1_4``; 36.087 mW
+     - 0.104
+     - 0.000
+     - 0.096
+     - 0
+     - 0
+     - 4,461,497 (87%)
+     - 2026-12-25
+   * - ``release_1_4`` (:doc:`release_1_4`)
+     - psr_part
+     - sign-off, PASS, and ``--release`` PASS; clean clone; 4.552 mW
+     - 0.139
+     - 0.000
+     - 0.102
+     - 0
+     - 0
+     - 947,427 die
+     - 2026-12-25
+   * - ``release_1_4`` (:doc:`release_1_4`)
+     - psr_top
+     - sign-off, PASS, and ``--release`` not ended when this was written; clean clone; 36.087 mW
+     - 0.104
+     - 0.000
+     - 0.096
+     - 0
+     - 0
+     - 4,461,497 (87%)
+     - 2026-12-25
 
 ``part_final_1`` to ``part_final_9``, ``part_final_11``, ``top_final_2``,
 ``top_final_4`` and the later top runs that reached sign-off give sign-off's

@@ -339,3 +339,6 @@ What failed or was not checked
 - The worst data pin is 0.957 ns, over the 0.95 ns aim (see above).
 - The own checks other than ``clock-tree`` and ``grid-current`` were not run
   on this run, nor the partition's sign-off.
+
+.. image:: top_tree_1.png
+   :width: 400

@@ -10,83 +10,66 @@ placed four times in the top `psr_top`, with 18 SRAMs in all.
 
 <img src="runs/psr_part.png" width="240" alt="Routed psr_part">
 
-**Status: release 1.3. Both levels give SIGNOFF PASS, `signoff run --release`
-passes on both with the locked limits present, and the project's own checks
-pass on the same data. The router draws 36.458 mW on the workload run, 11.0%
-under release 1.2's 40.98 mW, against the goal of 36.88 mW.** The figures
-below come from run `release_1_3`: a clean clone of commit 2fc5cd5, beside
-the locked copy, built with an empty build folder by `make -j2 signoff
-CORES=6` in 157 minutes. Its databases equal those of runs `release_1_3_a`
-(partition) and `top_power_2` (top) stage by stage by SHA-256
-(`scripts/compare_builds.py`; the streams differ only in the dates in their
-headers), so figures that name those runs are figures of the release. The
-hand-off (`make handoff`) was built from that data at the release commit that
-run record `release_1_3` names. Pelister-SR release 1.3 in `doc/` gives the
-release notes; release 1.2 (commit f2ecdcc) is the previous release.
+**Status: release 1.4 candidate. Both levels give SIGNOFF PASS, `signoff run
+--release` passes on the partition with the locked limits present (the top's
+release run had not ended when this was written), and the project's own
+checks pass on the same data. The router draws 36.087 mW on the workload run,
+against the goal of 36.88 mW (36.458 mW in release 1.3).** The figures below
+come from run `release_1_4`: a clean clone of commit 4cc7c95, beside the
+locked copy, built with an empty build folder by `make -j2 signoff CORES=6`
+in 142 minutes. Its partition equals that of `release_1_3` and its top that
+of run `top_tree_3` in every database that both hold, by SHA-256
+(`scripts/compare_builds.py`), so figures that name those runs are figures
+of the release. The hand-off has not yet been built from that data.
+Pelister-SR release 1.4 in `doc/` gives the release notes; release 1.3 (commit 96c94e7) is the
+previous release.
 
-The power comes down in the partition's clock tree: each `sg13g2_buf_16`
-tree buffer that drives less than 80 fF becomes `sg13g2_buf_8` before the leaf
-balance, which takes the partition from 5.682 to 4.552 mW. The top keeps the
-tree builder's sizes, since with the same change its ECO kept 61 hold misses,
-so its own logic draws what it drew in release 1.2. The power goal is in
-`signoff/psr_top.toml`. Run record `power_1_3` has the trials and the
-breakdown before and after; run record `release_1_3` has the release run.
+The top's tree stage now builds the tree to the latency that the
+partitions' registers see: it times its clock nets with Metal4's wire model,
+draws the TopMetal1 trunk before its balance and aims the top's registers at
+each partition's clock pin arrival plus the partition's own late end,
+delaying whole branches before single leaves. The routed ECO then adds one
+delay buffer, where release 1.3's added 305, and the top's clock network
+draws 11.18 mW against 11.61 mW. Every design repair of the top keeps a 35%
+slew margin, which took the worst data pin from 0.998 to 0.768 ns. The east
+channel's `VSS` strap feeds the north rail's east end. The bench has new
+tests for three of the mutants that release 1.3 left alive. Run records
+`top_tree_1`, `top_tree_2`, `top_tree_3`, `part_slew_1` and `release_1_4`
+give the trials, causes and figures.
 
 <img src="runs/psr_top.png" width="240" alt="Routed psr_top">
-
-**Since release 1.3 (work toward release 1.4, not yet released).** The
-checkout's flow, bench and documents have moved on from release 1.3, and no
-clean-clone run of them has been made. The release 1.3 figures in the targets
-table below stay those of run `release_1_3`; the runs since then are:
-
-- The bench has new tests for three surviving mutants (partition 9 and 27,
-  top 23), and the design review table argues the four that no top port can
-  show (partition 0 and 22, top 5 and 29). With sign-off's `--only
-  lock,design,bench,coverage,mutants`, each level's own bench catches 28 of 30
-  of the release 1.3 draws.
-- Run `top_tree_1` (top only, on the partition of `release_1_3`): the tree
-  stage balances the top's registers against the partitions' late end, so
-  the routed ECO delays 0 leaves with 1 buffer (290 leaves and 305 buffers in
-  `release_1_3`); the placement repair keeps a 35% slew margin, which
-  removes the 0.998 ns reset net; the east channel's `VSS` strap takes the
-  grid's worst segment from 44.9% to 40.0%. Every timing, electrical, layout
-  and function check passes, but sign-off fails on power (36.942 mW against
-  the 36.88 mW goal), and the worst data pin is 0.957 ns. Run records
-  `top_tree_1` and `part_slew_1` give the causes and figures.
-- `check-floorplan` now measures the channels between the top's partitions
-  (20.16 um on the placed database of `release_1_3`, limit 30 um).
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at `slow_1p08V_125C_eol`, partition / top | slack >= 0 at 8.5 ns | +0.139 / +0.126 ns | sign-off of `release_1_3` |
-| Hold, every corner and mode, partition / top | slack >= 0 | +0.102 / +0.085 ns | sign-off of `release_1_3` |
-| Flat timing across the levels, every corner and mode | slack >= 0 | +0.139 ns setup, +0.083 ns hold at the worst corners, in both modes | `flat-timing` on `release_1_3` |
+| Setup at `slow_1p08V_125C_eol`, partition / top | slack >= 0 at 8.5 ns | +0.139 / +0.104 ns | sign-off of `release_1_4` |
+| Hold, every corner and mode, partition / top | slack >= 0 | +0.102 / +0.096 ns | sign-off of `release_1_4` |
+| Flat timing across the levels, every corner and mode | slack >= 0 | +0.139 ns setup, +0.096 ns hold at the worst corners, in both modes | `flat-timing` on `release_1_4` |
 | Forward events accepted per 1,000 cycles | >= 1000 | 1000 | bench `workload` |
 | Trace updates per 1,000 cycles | >= 2000 | 2000 | bench `workload` |
 | Forward latency | <= 10 cycles | 8 | bench `latency` |
 | Reverse spike to first write-back | <= 13 cycles | 12 | bench `latency` |
-| Power of the bench test `workload` at `typ_1p20V_25C`, router | goal <= 36.88 mW (release 1.2 less 10%) | 36.458 mW (partition 4.552 mW, counted four times) | sign-off of `release_1_3` |
-| Clock insertion, any sink, across both levels | <= 5.1 ns | 2.571 ns | `clock-tree` on `release_1_3` |
-| Clock transition, any clock pin, across both levels | <= 0.5 ns | 0.279 ns | `clock-tree` on `release_1_3` |
-| Clock skew across both levels, registers and SRAM clock pins | <= 0.7 ns | 0.503 ns (registers alone 0.329 ns) | `clock-tree` on `release_1_3` |
-| SRAM clock ahead of its read registers | lead >= 0 | 0.171 ns at the worst SRAM (trace bank 1 of each partition) | `clock-tree` on `release_1_3` |
-| Port register skew, partition / top | <= 0.5 ns | 0.103 / 0.145 ns | sign-off of `release_1_3` |
-| Clock pin slew at typical, partition / top | <= 150 ps | 117.7 / 81.4 ps | sign-off of `release_1_3` |
-| Max transition, data, and SRAM pin limits | <= 1.0 ns; SRAM pins at their own limits | met on both levels; worst top pin 0.998 ns (see Known weaknesses) | sign-off of `release_1_3` |
-| Static IR drop, partition / top | <= 1.5% each | 0.083% / 0.266% | sign-off of `release_1_3` |
-| Grid current density | within the kit's DC limits | worst segment at 44.9% of its limit (top VSS Metal1, 0.449 mA/um at (1470.1, 2105.5) um) | `grid-current` on `release_1_3` |
-| Partition utilization at floorplan | 54% | 54.2% | `check-floorplan` on `release_1_3` |
-| Cells, partition / top (synthesis, buffers and ties left out) | planned 16,000 / 12,500, ceiling 32,000 / 25,000 | 7,674 / 13,541 | sign-off of `release_1_3` |
+| Power of the bench test `workload` at `typ_1p20V_25C`, router | goal <= 36.88 mW (release 1.2 less 10%) | 36.087 mW (partition 4.552 mW, counted four times) | sign-off of `release_1_4` |
+| Clock insertion, any sink, across both levels | <= 5.1 ns | 2.559 ns | `clock-tree` on `release_1_4` |
+| Clock transition, any clock pin, across both levels | <= 0.5 ns | 0.269 ns | `clock-tree` on `release_1_4` |
+| Clock skew across both levels, registers and SRAM clock pins | <= 0.7 ns | 0.488 ns (registers alone 0.316 ns) | `clock-tree` on `release_1_4` |
+| SRAM clock ahead of its read registers | lead >= 0 | 0.171 ns at the worst SRAM (trace bank 1 of each partition) | `clock-tree` on `release_1_4` |
+| Port register skew, partition / top | <= 0.5 ns | 0.103 / 0.101 ns | sign-off of `release_1_4` |
+| Clock pin slew at typical, partition / top | <= 150 ps | 117.7 / 113.8 ps | sign-off of `release_1_4` |
+| Max transition, data, and SRAM pin limits | <= 1.0 ns; SRAM pins at their own limits | met on both levels; worst data pin 0.869 ns (partition) / 0.768 ns (top) | sign-off of `release_1_4` |
+| Static IR drop, partition / top | <= 1.5% each | 0.083% / 0.238% | sign-off of `release_1_4` |
+| Grid current density | within the kit's DC limits | worst segment at 40.4% of its limit (top VSS Metal1, 0.404 mA/um at (1470.1, 2105.5) um) | `grid-current` on `release_1_4` |
+| Partition utilization at floorplan | 54% | 54.2% | `check-floorplan` on `release_1_4` |
+| Cells, partition / top (synthesis, buffers and ties left out) | planned 16,000 / 12,500, ceiling 32,000 / 25,000 | 7,674 / 13,541 | sign-off of `release_1_4` |
 | Die area, partition / top | goals <= 960,000 / 5,220,000 um2 | 947,430 / 5,156,445 um2 | sign-off `goals` |
-| Top channels | <= 30 um | 20.16 um between the partition rows | `check-floorplan` on the placed database of `release_1_3` |
-| Clock trunks, partition / top | double width on Metal5 / TopMetal1 | met on both, legs included | `trunk-report` on `release_1_3` |
-| DRC, LVS, antennas, router markers | clean | clean on both levels | sign-off of `release_1_3` |
+| Top channels | <= 30 um | 20.16 um between the partition rows | `check-floorplan` on `release_1_4` |
+| Clock trunks, partition / top | double width on Metal5 / TopMetal1 | met on both, legs included | `trunk-report` on `release_1_4` |
+| DRC, LVS, antennas, router markers | clean | clean on both levels | sign-off of `release_1_4` |
 | Scan shift through every chain | pattern out after the chain length | 4 partition chains of 376, 376, 376 and 375; 20 top chains (16 through the partitions, and 1643, 1643, 1642 and 100) pass | `scan-shift` |
 | Four-state reset, RTL and final netlists | no control output unknown | pass / pass | `reset-sim`, `reset-sim-netlist` |
-| Coverage, lines and branches | >= 90% | 100% / 99.5% (partition), 100% / 99.3% (top) | sign-off `coverage` |
-| Mutants caught, partition / top | >= 85%, control >= 70% | 29 of 30 / 27 of 30, control 20 of 20 on both | sign-off `mutants` |
+| Coverage, lines and branches | >= 90% | 100% / 99.5% (partition; 99.1% on its own bench), 100% / 99.3% (top) | sign-off `coverage` of `release_1_4` |
+| Mutants caught, partition / top | >= 85%, control >= 70% | 30 of 30 / 28 of 30, control 20 of 20 on both; at the release bar, own bench alone, 28 of 30 on both | sign-off `mutants` of `release_1_4` |
 
 ## What is closed and what is open
 
@@ -102,12 +85,9 @@ and skew across both levels over every sink; the top's clock legs drawn on
 double-width TopMetal1 with the trunk report passing; the power goal of
 36.88 mW for the router on the workload run.
 
-Open: no target of release 1.3 is open. The pending list (`tb/pending`,
-which the locked copy holds) has no row of the project's. Thin margins: the
-top's worst data pin slew is 0.998 ns against 1.0 ns, its worst hold 85 ps
-and its setup 126 ps; the partition's setup slack is 139 ps. The checkout's
-own flow is not signed off: its last judged top run, `top_tree_1`, fails
-sign-off on power (36.942 mW against the 36.88 mW goal).
+Open: no target is open. The pending list (`tb/pending`, which the locked
+copy holds) has no row of the project's. Thin margins: the top's setup slack
+is 104 ps and its worst hold 96 ps; the partition's setup slack is 139 ps.
 
 Known weaknesses, listed plainly:
 - In release 1.2 the routed ECO read the top's worst chip-link input path
@@ -118,46 +98,46 @@ Known weaknesses, listed plainly:
   each round's wires. The trim stage (`flow/trim.tcl`) stays as a guard on
   the setup margin, and its own hold check is still made in a two-corner
   session.
-- In release 1.3 the top's worst data pin slew is 0.998 ns against the 1.0
-  ns limit, on a reset net of the chip-link port that an `sg13g2_buf_1` from
-  placement drives across the inbound map; the route stage split the net
-  beside the map and the ECO rerouted it. A 35% margin in the placement
-  repair removed it in run `top_tree_1`, whose worst pin is 0.957 ns on a net
-  that the ECO's own repair made, so the margin now applies to every repair
-  of the top. The partition's worst pin is 0.869 ns, but its routed database
-  has 66 pins over 1 ns, which its ECO repairs; the placement margin alone did
-  not change that (run `part_slew_1`), since those nets come from the route
-  stage's split beside the trace banks.
+- No data pin of either level is over 0.95 ns at sign-off (top 0.768 ns,
+  partition 0.869 ns), but both levels still rely on their routed ECO for a
+  few nets. The top's routed database has four pins over 1 ns (1.053 ns): a
+  BIST register whose output feeds a scan input and an SRAM pin driver
+  across the chip-link strip, and partition inputs driven by `sg13g2_buf_1`
+  with the route stage's antenna diodes beside the pins. Its ECO's pin rule
+  took four drivers a size up (run `top_tree_3`). The partition's routed
+  database has 66 pins over 1 ns, mostly nets split beside the trace banks
+  in the route stage, and its ECO took 19 drivers up; a placement margin
+  alone did not change that (run `part_slew_1`).
 - The partition's ECO holds back a leaf whose registers launch a path with
   less setup slack than its delay and 0.15 ns (since commit 34b3ee7). Four
   leaves stay more than 0.2 ns before the partition's late end. They count
   in the port register skew (0.103 ns) and in the skew across the levels
-  (0.503 ns), both within their limits.
-- In release 1.3 the top's ECO delays 290 leaves with 305 buffers (1.907 mW)
-  to meet the partitions' late end, because the tree stage balanced the top's
-  leaves against the top's own late end only, on a clock wire model that read
-  the TopMetal1 trunk 0.5 ns slow. Its leaf balance delayed the same six
-  leaves every round: they hang straight on a tap, 1.0 ns early, and took one
-  buffer a round. Since run `top_tree_1` the tree stage balances against the
-  partitions' late end, delays whole branches first and gives each leaf its
-  whole gap at once, and the ECO delays no leaf; but the branch delays drew
-  more power than the ECO's buffers had.
-- In release 1.3 the grid-current check's worst segment (44.9%) lies on the
-  top's north `VSS` rail, which had no supply via for 998 um east of the
-  spine, since pdngen dropped the east channel's `VSS` strap; the current is
-  that of the 41 cells east of the segment returning to the spine, and the
-  check reads it on a 0.26 um pin finger (26.5% on the rail's width). With
-  the strap added (run `top_tree_1`) the figure is 40.0%. The integration
-  notes give the cause beside the figure.
-- Mutants of the release 1.3 draws: the bench now catches partition mutants
-  9 and 27 and top mutant 23 on each level's own bench. Four stay alive, with
-  their equivalence argued in the design review table but not proved by a
-  tool: partition 0 (`cfg_ack` without reset) and 22 (bit 4 of the reverse
-  flags inverted), which change the partition's own ports only where the top
-  never drives them and which the partition bench catches; top 5 (the BIST
-  boundary register `port` of partition 1 without reset) and top 29 (a
-  register write no longer clears partition 0's marker error count, which is
-  never non-zero in operation the specification allows).
+  (0.488 ns), both within their limits.
+- The top's clock pin slew at typical rose from 81.4 to 113.8 ps with the
+  new tree (limit 150 ps); where on the tree it lies was not traced. The
+  tree stage's balance rests on Metal4's wire model, fitted to the routed
+  tree of release 1.3, and on the partition's late end of 1.738 ns; a
+  rebuilt partition needs the top rebuilt after it.
+- The grid-current check's worst segment is 40.4% of its limit, on the top's
+  north `VSS` rail: the load of the row over the north-east partition
+  returns along the rail to the spine, since the channel above that
+  partition has no supply strap. The east channel's `VSS` strap, new in this
+  release, feeds the rail's far end only. The check reads the current on a
+  0.26 um pin finger, where the rail's own width gives 24%. The integration
+  notes give the cause.
+- Mutants of the release 1.3 draws: the bench now catches partition
+  mutants 9 and 27 and top mutant 23. Four stay alive at the release bar,
+  with their equivalence argued in the design review table but not proved
+  by a tool: partition 0 (`cfg_ack` without reset) and 22 (bit 4 of the
+  reverse flags inverted), which change the partition's own ports only where
+  the top never drives them and which the partition bench catches; top 5
+  (the BIST boundary register `port` of partition 1 without reset) and top
+  29 (a register write no longer clears partition 0's marker error count,
+  which is never non-zero in operation that the specification allows). The
+  new checks rest on documented timing: the counter check on equal bridge
+  crossing times, the empty-mask check on a crossbar queue depth of 6, and
+  the table check on `bist_dout` showing the read registers outside BIST
+  mode.
 - The issue of a stray congestion report in the checkout's root was looked
   for: the release clone's root held none after the whole run (`git status
   --ignored` lists only `build/`).
