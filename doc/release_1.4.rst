@@ -5,9 +5,8 @@ Release 1.4 builds the top's clock tree to the latency of the partitions'
 registers, so that the routed ECO's balance becomes a trim, and removes the
 top's thin slew margin and the reset net behind it. The bench has new tests
 for the mutants that release 1.3 left alive. Both levels end in SIGNOFF
-PASS, ``signoff run --release`` passes on the partition with the locked
-limits present (the top's release run had not ended when this was written),
-and the project's own checks pass on the same data. The router
+PASS, ``signoff run --release`` passes on both with the locked limits
+present, and the project's own checks pass on the same data. The router
 draws 36.087 mW on the workload run, against the goal of 36.88 mW (36.458 mW
 in release 1.3).
 
@@ -63,7 +62,7 @@ Results
      - PASS, 30 checks passed
    * - ``signoff run --release``
      - PASS, 30 checks passed, lock and record included
-     - not ended when this was written
+     - PASS, 31 checks passed, lock and record included
    * - Power of the bench test ``workload`` at ``typ_1p20V_25C`` (mW)
      - 4.552 (unchanged)
      - 36.087 (36.458 in release 1.3)

@@ -562,7 +562,7 @@ the figure.
      - 2026-12-25
    * - ``release_1_4`` (:doc:`release_1_4`)
      - psr_top
-     - sign-off, PASS, and ``--release`` not ended when this was written; clean clone; 36.087 mW
+     - sign-off, PASS, and ``--release`` PASS; clean clone; 36.087 mW
      - 0.104
      - 0.000
      - 0.096

@@ -88,9 +88,19 @@ At a release the partition's mutants run on its own bench alone: 28 of 30
 (93.3%, against 85%; 86.7% in release 1.3). Survivors 0 and 22 are the two
 whose equivalence at the top's ports the design review table argues.
 
-Release bars, top::
+Release bars, top (started 08:15, ended 09:35)::
 
-    (the top's release run had not ended when this was written)
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 4594 s
+            note: survivor 5 (all): rtl/psr_part_bist.sv:45: u_part1.u_bist.port is never reset
+            note: survivor 29 (all): rtl/psr_part_cfg.sv:134: u_part0.u_cfg.register_write stuck at 0 in 'register_write && index == INDEX_MARKER_ERR', in the logic of u_part0.u_cfg.marker_clear
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS psr_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The top catches 28 of 30 (93.3%; 90% in release 1.3), control 20 of 20.
+Survivors 5 and 29 are the two whose equivalence the design review table
+argues. The top's goals include ``power_mw`` at 36.087 against at most 36.88.
 
 Own checks
 ----------

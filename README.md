@@ -10,18 +10,18 @@ placed four times in the top `psr_top`, with 18 SRAMs in all.
 
 <img src="runs/psr_part.png" width="240" alt="Routed psr_part">
 
-**Status: release 1.4 candidate. Both levels give SIGNOFF PASS, `signoff run
---release` passes on the partition with the locked limits present (the top's
-release run had not ended when this was written), and the project's own
-checks pass on the same data. The router draws 36.087 mW on the workload run,
+**Status: release 1.4. Both levels give SIGNOFF PASS, `signoff run --release`
+passes on both with the locked limits present, and the project's own checks
+pass on the same data. The router draws 36.087 mW on the workload run,
 against the goal of 36.88 mW (36.458 mW in release 1.3).** The figures below
 come from run `release_1_4`: a clean clone of commit 4cc7c95, beside the
 locked copy, built with an empty build folder by `make -j2 signoff CORES=6`
 in 142 minutes. Its partition equals that of `release_1_3` and its top that
 of run `top_tree_3` in every database that both hold, by SHA-256
 (`scripts/compare_builds.py`), so figures that name those runs are figures
-of the release. The hand-off has not yet been built from that data.
-Pelister-SR release 1.4 in `doc/` gives the release notes; release 1.3 (commit 96c94e7) is the
+of the release. The hand-off (`make handoff`) was built from that data at the
+release commit that run record `release_1_4` names. Pelister-SR release 1.4
+in `doc/` gives the release notes; release 1.3 (commit 96c94e7) is the
 previous release.
 
 The top's tree stage now builds the tree to the latency that the
