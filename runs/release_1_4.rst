@@ -154,4 +154,33 @@ either level is over 0.95 ns at any corner.
 Hand-off
 --------
 
-Not yet built.
+``make handoff HANDOFF_BUILD=`` (the clone's build folder) in the working
+checkout at the release commit 84c5df6 with a clean tree wrote 82 files;
+``make handoff-bad`` saw the view check fail on an empty shift model, a
+missing SDC and a model without its cell, each with its own message, and
+``make handoff-check`` passed on the result. ``scripts/lef_tables.py`` on
+that hand-off left the integration notes' pin and strap tables unchanged.
+From the manifest::
+
+    commit	84c5df6170429832ae07d056bc0d876ccef21ffa
+    tree	clean
+    psr_part	sign-off inputs	4 build and constraint files agree by SHA-256 with the report
+    psr_part	sources since sign-off	none differ
+    psr_part	run log	runs/signoff.csv: all 18 figures of psr_part agree with the report
+    psr_top	sign-off inputs	11 build and constraint files agree by SHA-256 with the report
+    psr_top	sources since sign-off	none differ
+    psr_top	run log	runs/signoff.csv: all 18 figures of psr_top agree with the report
+    psr_part	trunk report	trunk: 1 nets passed (exit 0)
+    psr_top	trunk report	trunk: 6 nets passed (exit 0)
+
+The manifest's own ``not checked`` lines stand as in release 1.3: the SPEF
+and SDC files carry no checksum in the sign-off report, the partition
+abstract is matched to its database only through the top's sign-off, and
+the top's models read the grade libraries, which sign-off does not record.
+
+What was not run
+----------------
+
+``make test`` (CI) was not run locally on the release commit. The release
+clone's own checks ran inside ``make signoff``; ``make slew-report`` and the
+table scripts ran on its build folder afterwards.
