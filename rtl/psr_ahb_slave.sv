@@ -40,6 +40,8 @@ module psr_ahb_slave (
     state_t state;
 
     logic address_phase;
+    logic data_phase;
+    logic reset_phase;
     logic format_ok;
     logic status_hit;
     logic register_hit;
@@ -66,10 +68,25 @@ module psr_ahb_slave (
     assign router_hit = register_hit | map_hit | partition_hit;
     assign access_error = !format_ok | !(status_hit | router_hit);
 
+    // Data phase that the bus has given this slave. The bus takes an address phase whenever HSEL,
+    // HREADY and HTRANS[1] are high, also while the slave is in reset or held by its reset
+    // synchronizer, so this register is left out of the reset: it follows the bus alone and is
+    // defined from the first edge at which HREADY is high.
+    always_ff @(posedge clk) begin
+        if (ahb_hready) begin
+            data_phase <= ahb_hsel & ahb_htrans[1];
+        end
+    end
+
+    // A data phase that is still open when the slave leaves reset was taken while the slave was in
+    // reset, or was in progress when the reset came. It is answered with ERROR. HREADYOUT is low
+    // in IDLE only in the first cycle after reset.
+    assign reset_phase = (state == IDLE) & !ahb_hreadyout & data_phase;
+
     // Transfer state and response
 
-    // HREADYOUT is held low in reset, unlike the usual AHB convention, so that no transfer is
-    // taken while the reset synchronizer still holds the slave after rst_fabric_n is released.
+    // HREADYOUT is held low in reset, unlike the usual AHB convention, so that a data phase that
+    // the bus gives the slave in reset waits until the slave can refuse it.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
@@ -80,7 +97,11 @@ module psr_ahb_slave (
                 IDLE: begin
                     ahb_hreadyout <= 1'b1;
                     ahb_hresp <= 1'b0;
-                    if (address_phase & access_error) begin
+                    if (reset_phase) begin
+                        state <= ERROR;
+                        ahb_hreadyout <= 1'b0;
+                        ahb_hresp <= 1'b1;
+                    end else if (address_phase & access_error) begin
                         state <= ERROR;
                         ahb_hreadyout <= 1'b0;
                         ahb_hresp <= 1'b1;

@@ -57,6 +57,13 @@ set place_setup_margin 1.3
 set supply_strap_width 2.2
 set supply_strap_pitch 75.6
 set supply_strap_offset 13.6
+# Metal5 straps across the core, 1.6 um wide, VDD and VSS each at 75.6 um pitch (20 rows), VSS 11.34 um (three
+# rows) above VDD. Each is centred between two rails, 1.09 um from each, and straps that an SRAM's macro grid
+# would cut shorter than one TopMetal1 pitch are left out. The clock trunk (y = 742.56 um) runs 30 um above a VSS
+# strap and 34 um below a VDD strap.
+set core_strap_width 1.6
+set core_strap_pitch 75.6
+set core_strap_first [list [expr {3.5 * 3.78}] [expr {6.5 * 3.78}]]
 set macro_strap_width 3.0
 set macro_strap_spacing 12.0
 set macro_strap_pitch 30.0
