@@ -12,9 +12,10 @@ Handshakes
 Every stream port uses a valid and ready pair. A word is transferred in a cycle
 in which valid and ready are both high at the rising edge of ``clk_router``.
 Once valid is high, the sender must hold valid and data until the transfer.
-Ready may rise and fall at any time. No input is ready while the logic behind it
-is in reset or while ``router_ready`` is low. Every valid, data and ready output
-of both levels leaves from a register.
+Ready may rise and fall at any time. While ``rst_router_n`` is asserted, a
+sender may lower valid. No input is ready while the logic behind it is in reset
+or while ``router_ready`` is low. Every output of both levels leaves from a
+register.
 
 Top ports
 ---------
@@ -148,7 +149,7 @@ All ports except the AHB-Lite group are timed on ``clk_router``.
    * - ``bist_din``, ``bist_bm``
      - in
      - 32 each
-     - Write data and bit mask
+     - Write data and bit mask. A 1 in ``bist_bm`` writes that bit.
    * - ``bist_dout``
      - out
      - 32
@@ -315,7 +316,8 @@ Spike output (``clu_out``)
 
 The partition sends a step start when it sees the forward phase open, a forward
 done when it sees the reverse phase open, and a reverse done when it sees the
-scrub phase open.
+scrub phase open. Each step gives, in order: step start, its spikes, forward
+done, its learning headers, reverse done.
 
 Trace write-back (``clu_tw``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -335,6 +337,9 @@ Trace write-back (``clu_tw``)
      - Odd trace of the word (trace 2i+1 of the group)
    * - 11:0
      - Even trace of the word (trace 2i of the group)
+
+For an odd length, the odd trace of the group's last word lies outside the group
+and carries that word's decayed odd trace.
 
 Crossbar (``xbar_out``, ``xbar_in``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -406,6 +411,8 @@ Table and memory entries
      - 11:0 even trace value, 15:12 its stamp, 27:16 odd trace value, 31:28 its
        stamp
 
+Every entry holds and reads back all 32 bits as written.
+
 Axon group g addresses trace word g[9:1], which lies in bank g[1] at row g[9:2],
 and the half g[0] of that word (0 even, 1 odd). A reverse group of length L starts
 at its base word b and covers words b to b + ceil(L/2) - 1, modulo 512. Word w
@@ -419,12 +426,32 @@ The slave supports single word transfers. A transfer starts when ``ahb_hsel``,
 zero-wait OKAY. A transfer with ``ahb_hsize`` other than 2, with
 ``ahb_haddr[1:0]`` other than 0, or to an unmapped address gets ERROR. An ERROR
 response takes two cycles (``ahb_hresp`` high with ``ahb_hreadyout`` low, then
-both high). Every other access is held in wait states until the router side has
-done it, so writes are not posted and an OKAY write has taken effect. Every
-mapped access, ``STATUS`` included, has at least one wait state, and a
-router-side access takes about 7 to 9 fabric cycles. ``ahb_hreadyout`` is low
-while the fabric reset is asserted and until the slave leaves its reset
-synchronizer, so no transfer in the first cycles after a fabric reset is lost.
+both high). An ERROR response can follow wait states. A size, alignment or
+top-map decode error has none. An unlisted partition offset, and a router-side
+access while ``router_ready`` is low, are refused after wait states. Every other
+access is held in wait states until the router side has done it, so writes are
+not posted and an OKAY write has taken effect.
+
+Every mapped access, ``STATUS`` included, has at least one wait state. At idle,
+with the rated clocks, the data phase of a router-side access has 7 to 8 wait
+states for the top registers, 8 to 9 for the partition registers, and 10 to 11
+for tables, maps and trace words. It has more while lookups or the trace unit
+hold the port.
+
+``ahb_hready`` must come from the bus interconnect, high while no data phase is
+open. The slave notes the data phase that the bus gives it at every
+``clk_fabric`` edge at which ``ahb_hready`` is high, also while it is in reset,
+so ``ahb_hready`` must be high at one edge or more after power-up before
+``rst_fabric_n`` is released. Tied to ``ahb_hreadyout`` alone, it stays low
+through the first fabric reset, and the first response after it is undefined.
+
+``ahb_hreadyout`` is low while the fabric reset is asserted and until the slave
+leaves its reset synchronizer, at the second ``clk_fabric`` edge after
+``rst_fabric_n`` rises. The bus can still take an address phase to the slave in
+that time. Such an access, and an access whose data phase is open when the
+fabric reset comes, ends with ERROR once the slave leaves reset. An access taken
+in reset is not made, and a write that was in progress when the reset came may
+or may not have taken effect. No access ends OKAY without effect.
 
 Bits 31:20 of ``ahb_haddr`` are not decoded.
 
@@ -451,7 +478,8 @@ Bits 31:20 of ``ahb_haddr`` are not decoded.
      - router
 
 While ``router_ready`` is low, every router-side access gets ERROR. An access
-that is waiting when ``router_ready`` falls ends with ERROR.
+that the router half has not answered when the router reset comes ends with
+ERROR.
 
 Partition space
 ~~~~~~~~~~~~~~~
@@ -557,7 +585,9 @@ value that the register holds after the edge at which the partition takes
      - ``PART_STATUS``
      - 0, 3:2, 7:4, 10:8
      - 0
-     - Init sweep done, phase seen, step modulo 16, next scrub block; read only
+     - Init sweep done (0), phase seen (3:2), the step modulo 16 as ``ts_step``
+       shows it, the current step or the next one between steps (7:4), next
+       scrub block (10:8). Read only.
 
 Configuration bus
 -----------------
@@ -657,9 +687,15 @@ Where requests meet
      - The new link enable is taken into use at the next step start.
    * - A write to a counter in the cycle in which it counts
      - The write wins and the counter reads 0.
+   * - A learning header and its group's write-back words
+     - They are on independent outputs, and the write-back words can leave
+       before the header.
    * - A fabric reset during a router-side access
-     - A write may or may not take effect. Every later access waits until the
-       router half is idle.
+     - The access ends with ERROR once the slave leaves reset. A write may or
+       may not have taken effect. Every later access waits until the router
+       half is idle.
+   * - An address phase that the bus takes while the slave is in reset
+     - The access ends with ERROR once the slave leaves reset and is not made.
    * - Two crossbar inputs that want one output in one cycle
      - Round-robin between the inputs of that output. Order is kept within
        each input and output pair, and between pairs it is free.

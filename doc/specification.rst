@@ -20,9 +20,9 @@ Timestep operation
 
 The router works in timesteps. A step starts when the chip's controller makes a
 transfer on ``ts_start_valid`` and ``ts_start_ready``, and runs three phases in
-order: forward, reverse and scrub. ``ts_done`` then pulses and the step counter
-``ts_step`` increments. The current step modulo 16 is the stamp that traces
-carry.
+order: forward, reverse and scrub. At the end of the step, ``ts_done`` pulses,
+``ts_step`` increments, ``ts_phase`` returns to 0 and ``ts_start_ready`` rises at
+the same edge. The current step modulo 16 is the stamp that traces carry.
 
 Forward phase
 ~~~~~~~~~~~~~
@@ -41,7 +41,8 @@ The cluster sends a post-synaptic spike for each neuron that fired. The
 partition reads the reverse table entry, which gives a mask of the partitions
 that hold the neuron's presynaptic traces, a base word and a length of 1 to 16
 traces. Each destination partition sends its cluster a learning header on the
-spike output, with a 4-bit tag from its own counter. It then reads, decays and
+spike output, with a 4-bit tag from its own counter. The tag counter is 0 after
+a router reset and adds one for each header, modulo 16. It then reads, decays and
 writes back every word of the group, and sends the decayed values on its trace
 write-back output, two traces per word, with the same tag.
 
@@ -124,7 +125,9 @@ chip-link output are dropped.
 
 With the link disabled, the port issues its forward and reverse markers at once,
 drops every event sent to it, accepts and drops every word on its input, and is
-done once it holds the four local forward markers.
+done once it holds the four local forward markers. With the link disabled, the
+input is ready whenever ``router_ready`` is high and no link enable waits to be
+taken into use.
 
 Traces
 ------
@@ -316,8 +319,10 @@ SRAMs, clock gates and synchronizers sit behind the wrappers
 ``psr_clock_gate``, ``psr_sync`` and ``psr_reset_sync``.
 
 The crossbar accepts a multicast word only when every destination queue has
-room, and writes it to all of them at once. Because every input and output pair
-has its own queue, one busy output never blocks traffic between other pairs.
+room, and writes it to all of them at once. Every input and output pair has its
+own queue. One busy output never blocks a source that has no word for it. A
+source's words leave in order, so a word for a full queue holds back that
+source's later words to other outputs.
 ``XBAR_DEPTH`` may be set from 6 to 12 and is 6, the depth that brings the
 top nearest its planned size (see Size).
 
@@ -422,15 +427,19 @@ see the change of ``router_ready`` or the busy level.
    * - Router alone
      - Every router-side register, the partitions and the router half of the
        bridge are cleared. ``router_ready`` falls at once. Every cluster,
-       chip-link and timestep input is not ready. An AHB access waiting in the
-       fabric half ends with ERROR, and every later router-side access gets
-       ERROR until ``router_ready`` rises again. After the reset the router half
-       serves nothing until it has seen the fabric request low. The tables and
-       maps are undefined, and the init sweep clears the traces.
+       chip-link and timestep input is not ready. An access that the router half
+       has not answered when the router reset comes ends with ERROR, and every
+       later router-side access gets ERROR until ``router_ready`` rises again.
+       After the reset the router half serves nothing until it has seen the
+       fabric request low. The tables and maps are undefined, and the init sweep
+       clears the traces.
    * - Fabric alone
      - The AHB slave and the fabric half of the bridge are cleared. A router-side
        access in progress is completed by the router half and its response is
-       discarded. After the reset the fabric half holds new accesses in wait
+       discarded. An access whose data phase is open when the reset comes, and
+       one whose address phase the bus takes before the slave leaves its reset
+       synchronizer, ends with ERROR once the slave leaves reset, so no access
+       ends OKAY without effect. After the reset the fabric half holds new accesses in wait
        states until the router half's busy level, synchronized into the fabric
        domain and reset to busy, is low, so the old access's acknowledge can
        never complete a new access.
@@ -574,8 +583,10 @@ is about 3 ns: about 1 ns for the top trunk and legs across 1.1 mm, about 1 ns
 for the partition trunk across 1 mm and about 1 ns for three levels of leaf
 buffers. The 0.5 ns clock transition limit sets the trunk repeater spacing.
 
-Partitions have Metal1 rails, Metal5 straps that also cross the SRAMs' Metal4
-supply pins, and TopMetal1 straps that are the partition's supply pins. The top
+Partitions have Metal1 rails, Metal5 straps and TopMetal1 straps, which are the
+partition's supply pins. Over the logic the Metal5 straps are 1.6 um wide, with
+a VDD and a VSS strap every 75.6 um. Over the SRAMs they are 3.0 um wide at 30 um
+pitch and cross the SRAMs' Metal4 supply pins. Both kinds join TopMetal1. The top
 adds TopMetal2 straps, which carry power only and join the partitions' TopMetal1
 pins, TopMetal1 straps in the spine, Metal5 straps across the maps' Metal4
 supply pins, and a TopMetal1 VDD and VSS pair down every channel that holds
@@ -638,10 +649,14 @@ freeze, at commit 37e4159: the decay stage in carry-save form, the age formed
 beside the banks and the registered factor write (Trace pipeline). Its reason
 was the report of run ``part_final_5``, in which the decay stage met setup only
 with its registers clocked about 1.0 ns late, which put the skew across both
-levels over its limit. The RTL is frozen again at that commit. After the
-freeze, an RTL change needs a reason from a report, a review finding or a
-failing test, and its commit gives that reason. A miss that remains at sign-off is listed with its
-cause in the pending list ``tb/pending``; none remains after run ``release_1_4``.
+levels over its limit. A second change, at commit d68ce92, makes the AHB slave
+answer with ERROR a data phase that the bus gave it while it was in reset
+(Resets). The RTL is frozen again at that commit. After the freeze, an RTL
+change needs a reason from a report, a review finding or a failing test, and
+its commit gives that reason. A miss that remains at sign-off is listed with
+its cause in the pending list, which the sign-off command reads from
+``tb/pending`` or ``signoff/pending``. The tree has neither file, because no
+miss remains.
 
 Model checking
 --------------
