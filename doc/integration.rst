@@ -1211,7 +1211,12 @@ repeats any access that ended with ERROR around the reset.
 The slave notes the data phase that the bus gives it from ``ahb_hready``, also
 while it is in reset. Drive ``ahb_hready`` from the bus interconnect, which holds
 it high while no data phase is open, so that it is high at one ``clk_fabric``
-edge or more after power-up before ``rst_fabric_n`` is released.
+edge or more after power-up before ``rst_fabric_n`` is released. The slave
+leaves its reset synchronizer at the second ``clk_fabric`` edge after
+``rst_fabric_n`` rises, and an access whose address phase comes earlier ends
+with ERROR. A master that the same reset releases should start its first
+transfer after that edge, as one with its own two-stage reset synchronizer
+does.
 
 ``test_mode`` is a static strap, low in functional operation.
 

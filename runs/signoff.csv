@@ -4,19 +4,19 @@ psr_part,bench_fwd_accept_per_kcycle,1000
 psr_part,bench_fwd_latency_cycles,8
 psr_part,bench_rev_latency_cycles,12
 psr_part,bench_trace_update_per_kcycle,2000
-psr_part,cell_area_um2,207981
+psr_part,cell_area_um2,207522
 psr_part,core_area_um2,925351
 psr_part,die_area_um2,947427
 psr_part,excepted_endpoints,1132
 psr_part,exceptions,5
-psr_part,hold_slack_ns,0.101809
+psr_part,hold_slack_ns,0.099354
 psr_part,max_delays_ns,24.25
 psr_part,period_ns,8.5
-psr_part,power_mw,4.55183
-psr_part,setup_slack_ns,0.138671
+psr_part,power_mw,4.5596
+psr_part,setup_slack_ns,0.174116
 psr_part,synth_cells,8183
 psr_part,timed_endpoints,8829
-psr_part,wire_length_um,1.04168e+06
+psr_part,wire_length_um,1.04245e+06
 psr_top,bench_cycles,14276
 psr_top,bench_fwd_accept_per_kcycle,1000
 psr_top,bench_fwd_latency_cycles,8
