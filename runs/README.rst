@@ -570,6 +570,26 @@ the figure.
      - 0
      - 4,461,497 (87%)
      - 2026-12-25
+   * - ``repair_1`` (:doc:`repair_1`)
+     - psr_part
+     - sign-off, PASS; Metal5 straps over the logic; 4.560 mW
+     - 0.174
+     - 0.000
+     - 0.099
+     - 0
+     - 0
+     - 947,427 die
+     - 2026-12-25
+   * - ``repair_1`` (:doc:`repair_1`)
+     - psr_top
+     - sign-off, PASS; AHB slave's reset repair; 36.026 mW
+     - 0.168
+     - 0.000
+     - 0.095
+     - 0
+     - 0
+     - 4,461,033 (87%)
+     - 2026-12-25
 
 ``part_final_1`` to ``part_final_9``, ``part_final_11``, ``top_final_2``,
 ``top_final_4`` and the later top runs that reached sign-off give sign-off's

@@ -10,32 +10,25 @@ placed four times in the top `psr_top`, with 18 SRAMs in all.
 
 <img src="runs/psr_part.png" width="240" alt="Routed psr_part">
 
-**Status: release 1.4. Both levels give SIGNOFF PASS, `signoff run --release`
-passes on both with the locked limits present, and the project's own checks
-pass on the same data. The router draws 36.087 mW on the workload run,
-against the goal of 36.88 mW (36.458 mW in release 1.3).** The figures below
-come from run `release_1_4`: a clean clone of commit 4cc7c95, beside the
-locked copy, built with an empty build folder by `make -j2 signoff CORES=6`
-in 142 minutes. Its partition equals that of `release_1_3` and its top that
-of run `top_tree_3` in every database that both hold, by SHA-256
-(`scripts/compare_builds.py`), so figures that name those runs are figures
-of the release. The hand-off (`make handoff`) was built from that data at the
-release commit that run record `release_1_4` names. Pelister-SR release 1.4
-in `doc/` gives the release notes; release 1.3 (commit 96c94e7) is the
-previous release.
+**Status: release 1.4 with two repairs, rebuilt in run `repair_1`. Both
+levels give SIGNOFF PASS, and the project's own checks pass on the same data.
+The router draws 36.026 mW on the workload run, against the goal of
+36.88 mW.** The figures below come from run `repair_1`: both levels rebuilt
+from an empty build folder in the working checkout, the partition at commit
+d68ce92 and the top's sign-off at commit 444d225, which differ only in the
+two benches (run record `repair_1`). The release bars (`signoff run
+--release`) of both levels were still running at this commit. Pelister-SR release 1.4 in
+`doc/` gives the release notes of the release that this run repairs; its
+figures are those of run `release_1_4`.
 
-The top's tree stage now builds the tree to the latency that the
-partitions' registers see: it times its clock nets with Metal4's wire model,
-draws the TopMetal1 trunk before its balance and aims the top's registers at
-each partition's clock pin arrival plus the partition's own late end,
-delaying whole branches before single leaves. The routed ECO then adds one
-delay buffer, where release 1.3's added 305, and the top's clock network
-draws 11.18 mW against 11.61 mW. Every design repair of the top keeps a 35%
-slew margin, which took the worst data pin from 0.998 to 0.768 ns. The east
-channel's `VSS` strap feeds the north rail's east end. The bench has new
-tests for three of the mutants that release 1.3 left alive. Run records
-`top_tree_1`, `top_tree_2`, `top_tree_3`, `part_slew_1` and `release_1_4`
-give the trials, causes and figures.
+The two repairs change the RTL and the partition's flow. The AHB slave now
+notes every data phase that the bus gives it, also in reset, and answers a
+data phase still open when it leaves reset with ERROR, so no access ends OKAY
+without effect around a fabric reset; `ahb_hready` must come from a bus
+interconnect (Pelister-SR interface, AHB-Lite). The partition's grid has
+Metal5 straps over its logic, 1.6 um wide with a VDD and a VSS strap every
+75.6 um, joined to its TopMetal1 straps. Both are new runs of the flow, not
+ECOs, so no ECO script, patch or metal change was written for them.
 
 <img src="runs/psr_top.png" width="240" alt="Routed psr_top">
 
@@ -43,33 +36,34 @@ give the trials, causes and figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at `slow_1p08V_125C_eol`, partition / top | slack >= 0 at 8.5 ns | +0.139 / +0.104 ns | sign-off of `release_1_4` |
-| Hold, every corner and mode, partition / top | slack >= 0 | +0.102 / +0.096 ns | sign-off of `release_1_4` |
-| Flat timing across the levels, every corner and mode | slack >= 0 | +0.139 ns setup, +0.096 ns hold at the worst corners, in both modes | `flat-timing` on `release_1_4` |
+| Setup at `slow_1p08V_125C_eol`, partition / top | slack >= 0 at 8.5 ns | +0.174 / +0.168 ns | sign-off of `repair_1` |
+| Hold, every corner and mode, partition / top | slack >= 0 | +0.099 / +0.095 ns | sign-off of `repair_1` |
+| Flat timing across the levels, every corner and mode | slack >= 0 | +0.174 ns setup, +0.095 ns hold at the worst corners, in both modes | `flat-timing` on `repair_1` |
 | Forward events accepted per 1,000 cycles | >= 1000 | 1000 | bench `workload` |
 | Trace updates per 1,000 cycles | >= 2000 | 2000 | bench `workload` |
 | Forward latency | <= 10 cycles | 8 | bench `latency` |
 | Reverse spike to first write-back | <= 13 cycles | 12 | bench `latency` |
-| Power of the bench test `workload` at `typ_1p20V_25C`, router | goal <= 36.88 mW (release 1.2 less 10%) | 36.087 mW (partition 4.552 mW, counted four times) | sign-off of `release_1_4` |
-| Clock insertion, any sink, across both levels | <= 5.1 ns | 2.559 ns | `clock-tree` on `release_1_4` |
-| Clock transition, any clock pin, across both levels | <= 0.5 ns | 0.269 ns | `clock-tree` on `release_1_4` |
-| Clock skew across both levels, registers and SRAM clock pins | <= 0.7 ns | 0.488 ns (registers alone 0.316 ns) | `clock-tree` on `release_1_4` |
-| SRAM clock ahead of its read registers | lead >= 0 | 0.171 ns at the worst SRAM (trace bank 1 of each partition) | `clock-tree` on `release_1_4` |
-| Port register skew, partition / top | <= 0.5 ns | 0.103 / 0.101 ns | sign-off of `release_1_4` |
-| Clock pin slew at typical, partition / top | <= 150 ps | 117.7 / 113.8 ps | sign-off of `release_1_4` |
-| Max transition, data, and SRAM pin limits | <= 1.0 ns; SRAM pins at their own limits | met on both levels; worst data pin 0.869 ns (partition) / 0.768 ns (top) | sign-off of `release_1_4` |
-| Static IR drop, partition / top | <= 1.5% each | 0.083% / 0.238% | sign-off of `release_1_4` |
-| Grid current density | within the kit's DC limits | worst segment at 40.4% of its limit (top VSS Metal1, 0.404 mA/um at (1470.1, 2105.5) um) | `grid-current` on `release_1_4` |
-| Partition utilization at floorplan | 54% | 54.2% | `check-floorplan` on `release_1_4` |
-| Cells, partition / top (synthesis, buffers and ties left out) | planned 16,000 / 12,500, ceiling 32,000 / 25,000 | 7,674 / 13,541 | sign-off of `release_1_4` |
+| Power of the bench test `workload` at `typ_1p20V_25C`, router | goal <= 36.88 mW (release 1.2 less 10%) | 36.026 mW (partition 4.560 mW, counted four times) | sign-off of `repair_1` |
+| Clock insertion, any sink, across both levels | <= 5.1 ns | 2.561 ns | `clock-tree` on `repair_1` |
+| Clock transition, any clock pin, across both levels | <= 0.5 ns | 0.258 ns | `clock-tree` on `repair_1` |
+| Clock skew across both levels, registers and SRAM clock pins | <= 0.7 ns | 0.513 ns | `clock-tree` on `repair_1` |
+| SRAM clock ahead of its read registers | lead >= 0 | 0.164 ns at the worst SRAM (the outbound map) | `clock-tree` on `repair_1` |
+| Port register skew, partition / top | <= 0.5 ns | 0.122 / 0.086 ns | sign-off of `repair_1` |
+| Clock pin slew at typical, partition / top | <= 150 ps | 122.3 / 80.8 ps | sign-off of `repair_1` |
+| Max transition, data, and SRAM pin limits | <= 1.0 ns; SRAM pins at their own limits | met on both levels; worst data pin 0.911 ns (partition) / 0.908 ns (top) | sign-off of `repair_1` |
+| Static IR drop, partition / top | <= 1.5% each | 0.087% / 0.159% | sign-off of `repair_1` |
+| Grid current density | within the kit's DC limits | worst segment at 25.8% of its limit (top VSS Metal1, 0.258 mA/um at (1147.4, 2074.9) um) | `grid-current` on `repair_1` |
+| Partition utilization at floorplan | 54% | 54.2% | `check-floorplan` on `repair_1` |
+| Cells, partition / top (synthesis, buffers and ties left out) | planned 16,000 / 12,500, ceiling 32,000 / 25,000 | 7,674 / 13,560 | sign-off of `repair_1` |
 | Die area, partition / top | goals <= 960,000 / 5,220,000 um2 | 947,430 / 5,156,445 um2 | sign-off `goals` |
-| Top channels | <= 30 um | 20.16 um between the partition rows | `check-floorplan` on `release_1_4` |
-| Clock trunks, partition / top | double width on Metal5 / TopMetal1 | met on both, legs included | `trunk-report` on `release_1_4` |
-| DRC, LVS, antennas, router markers | clean | clean on both levels | sign-off of `release_1_4` |
-| Scan shift through every chain | pattern out after the chain length | 4 partition chains of 376, 376, 376 and 375; 20 top chains (16 through the partitions, and 1643, 1643, 1642 and 100) pass | `scan-shift` |
-| Four-state reset, RTL and final netlists | no control output unknown | pass / pass | `reset-sim`, `reset-sim-netlist` |
-| Coverage, lines and branches | >= 90% | 100% / 99.5% (partition; 99.1% on its own bench), 100% / 99.3% (top) | sign-off `coverage` of `release_1_4` |
-| Mutants caught, partition / top | >= 85%, control >= 70% | 30 of 30 / 28 of 30, control 20 of 20 on both; at the release bar, own bench alone, 28 of 30 on both | sign-off `mutants` of `release_1_4` |
+| Top channels | <= 30 um | 20.16 um between the partition rows | `check-floorplan` on `repair_1` |
+| Clock trunks, partition / top | double width on Metal5 / TopMetal1 | met on both, legs included | `trunk-report` on `repair_1` |
+| Partition power grid | Metal1 rails, Metal5 and TopMetal1 straps | 22 Metal5 straps of 1.6 um across the logic, Metal5 straps of 3.0 um over the SRAMs, TopMetal1 straps of 2.2 um | `flow/pdn_part.tcl` in `repair_1`; sign-off `grid` and `ir` |
+| DRC, LVS, antennas, router markers | clean | clean on both levels | sign-off of `repair_1` |
+| Scan shift through every chain | pattern out after the chain length | 4 partition chains of 376, 376, 376 and 375; 20 top chains (16 through the partitions, and 1643, 1643, 1642 and 101) pass | `scan-shift` on `repair_1` |
+| Four-state reset, RTL and final netlists | no control output unknown | pass / pass | `reset-sim`, `reset-sim-netlist` on `repair_1` |
+| Coverage, lines and branches | >= 90% | 100% / 99.5% (partition), 100% / 99.5% (top) | sign-off `coverage` of `repair_1` |
+| Mutants caught, partition / top | >= 85%, control >= 70% | 30 of 30 / 28 of 30, control 20 of 20 on both | sign-off `mutants` of `repair_1` |
 
 ## What is closed and what is open
 
@@ -85,9 +79,10 @@ and skew across both levels over every sink; the top's clock legs drawn on
 double-width TopMetal1 with the trunk report passing; the power goal of
 36.88 mW for the router on the workload run.
 
-Open: no target is open. The pending list (`tb/pending`, which the locked
-copy holds) has no row of the project's. Thin margins: the top's setup slack
-is 104 ps and its worst hold 96 ps; the partition's setup slack is 139 ps.
+Open: no target is open. The sign-off command reads its pending list from
+`tb/pending` or `signoff/pending`, and the tree has neither file, since no
+row is needed. Thin margins: the worst hold is 95 ps on the top and 99 ps in
+the partition; setup slack is 168 ps on the top and 174 ps in the partition.
 
 Known weaknesses, listed plainly:
 - In release 1.2 the routed ECO read the top's worst chip-link input path
@@ -98,35 +93,46 @@ Known weaknesses, listed plainly:
   each round's wires. The trim stage (`flow/trim.tcl`) stays as a guard on
   the setup margin, and its own hold check is still made in a two-corner
   session.
-- No data pin of either level is over 0.95 ns at sign-off (top 0.768 ns,
-  partition 0.869 ns), but both levels still rely on their routed ECO for a
-  few nets. The top's routed database has four pins over 1 ns (1.053 ns): a
-  BIST register whose output feeds a scan input and an SRAM pin driver
-  across the chip-link strip, and partition inputs driven by `sg13g2_buf_1`
-  with the route stage's antenna diodes beside the pins. Its ECO's pin rule
-  took four drivers a size up (run `top_tree_3`). The partition's routed
-  database has 66 pins over 1 ns, mostly nets split beside the trace banks
-  in the route stage, and its ECO took 19 drivers up; a placement margin
-  alone did not change that (run `part_slew_1`).
+- No data pin of either level is over 1.0 ns at sign-off, but the worst
+  are close: 0.911 ns in the partition and 0.908 ns on the top. Both levels
+  still rely on their routed ECO for a few nets. On the routed databases of
+  `repair_1` the ECO counted 3 slew misses on the top and 76 in the
+  partition (51 in release 1.4), mostly nets split beside the trace banks in
+  the route stage; a placement margin alone did not change that in release
+  1.4 (run `part_slew_1`).
+- The partition's Metal5 straps cost its routed database setup before the
+  ECO: -0.997 ns on the flow's extraction against -0.778 ns in release 1.4.
+  The ECO recovered it (+0.174 ns at sign-off), but it now adds 100 clock
+  delay buffers to the partition and 15 to the top (one in release 1.4).
+- The partition's Metal5 straps over the logic are drawn by the power grid
+  script after pdngen, which refuses Metal5 straps in its core grid
+  (PDN-0179), and are joined to TopMetal1 by an existing-shapes grid. They
+  run parallel to the Metal1 rails and meet them at no via, so the
+  partition's IR drop did not fall (0.087% against 0.083%).
+- The AHB slave takes its record of the open data phase from
+  `ahb_hready`. With `ahb_hready` tied to `ahb_hreadyout` alone it is low
+  through the first fabric reset, and the first response after power-up is
+  undefined; this follows from the RTL and was not simulated. A master
+  released by the same fabric reset that starts at the first or second edge
+  gets ERROR. The bench's master leaves reset through a two-stage
+  synchronizer, so only the new sweep in run `reset` starts accesses
+  there.
 - The partition's ECO holds back a leaf whose registers launch a path with
   less setup slack than its delay and 0.15 ns (since commit 34b3ee7). Four
   leaves stay more than 0.2 ns before the partition's late end. They count
-  in the port register skew (0.103 ns) and in the skew across the levels
-  (0.488 ns), both within their limits.
-- The top's clock pin slew at typical rose from 81.4 to 113.8 ps with the
-  new tree (limit 150 ps); where on the tree it lies was not traced. The
-  tree stage's balance rests on Metal4's wire model, fitted to the routed
-  tree of release 1.3, and on the partition's late end of 1.738 ns; a
-  rebuilt partition needs the top rebuilt after it.
-- The grid-current check's worst segment is 40.4% of its limit, on the top's
-  north `VSS` rail: the load of the row over the north-east partition
-  returns along the rail to the spine, since the channel above that
-  partition has no supply strap. The east channel's `VSS` strap, new in this
-  release, feeds the rail's far end only. The check reads the current on a
-  0.26 um pin finger, where the rail's own width gives 24%. The integration
-  notes give the cause.
-- Mutants of the release 1.3 draws: the bench now catches partition
-  mutants 9 and 27 and top mutant 23. Four stay alive at the release bar,
+  in the port register skew (0.122 ns) and in the skew across the levels
+  (0.513 ns), both within their limits.
+- The top's clock pin slew at typical fell from 113.8 ps in release 1.4 to
+  80.8 ps in `repair_1`, and the top's worst grid segment from 40.4% to
+  25.8% of its limit (now beside the north branch delay buffers at
+  (1147.4, 2074.9) um). Neither change was traced; the top's RTL and flow
+  changed only in the AHB slave, so both follow the rebuilt partition's
+  latency (late end 1.729 ns against 1.738 ns) through the tree stage's
+  balance, which rests on Metal4's wire model fitted to the routed tree of
+  release 1.3. A rebuilt partition needs the top rebuilt after it.
+- Mutants: the survivors of `repair_1` are those of release 1.4, top 5 and
+  29 in sign-off and, at the release bar, partition 0 and 22 as well. Four
+  stay alive at the release bar,
   with their equivalence argued in the design review table but not proved
   by a tool: partition 0 (`cfg_ack` without reset) and 22 (bit 4 of the
   reverse flags inverted), which change the partition's own ports only where
