@@ -210,13 +210,29 @@ What was not run
 ----------------
 
 The release bars (``--release``) of both levels were started beside the
-sign-off runs and had not ended when this record was written. No hand-off
-was made from this run, and the integration notes' pin and strap tables
-still name the hand-off of ``release_1_4``. The run was made in the working
+sign-off runs and had not ended when this record was written. The run was made in the working
 checkout, not a clean clone, and ``scripts/compare_builds.py`` was not run
 against ``release_1_4``, since both levels changed. The single-slave hookup
 (``ahb_hready`` tied to ``ahb_hreadyout``) was not simulated on the final
 netlists. The CI target ``make test`` is covered in its own section below.
+
+Hand-off
+--------
+
+``make handoff`` at commit 084cfa9 with a clean tree wrote 82 files from this
+run's data; ``make handoff-bad`` saw the view check fail on an empty shift
+model, a missing SDC and a model without its cell, and ``make
+handoff-check`` passed. ``make lef-tables`` on it left the integration notes'
+pin and strap tables unchanged but for the run's name: the partition's
+Metal5 straps are not pins. From the manifest::
+
+    commit	084cfa99cbe1fc1db2dc072549de10a97ace724e
+    tree	clean
+    psr_part	sign-off inputs	4 build and constraint files agree by SHA-256 with the report
+    psr_part	sources since sign-off	none differ
+    psr_top	sign-off inputs	11 build and constraint files agree by SHA-256 with the report
+    psr_top	sources since sign-off	none differ
+    psr_top	run log	runs/signoff.csv: all 18 figures of psr_top agree with the report
 
 CI
 --
