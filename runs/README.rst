@@ -572,7 +572,7 @@ the figure.
      - 2026-12-25
    * - ``repair_1`` (:doc:`repair_1`)
      - psr_part
-     - sign-off, PASS; Metal5 straps over the logic; 4.560 mW
+     - sign-off, PASS; and ``--release`` PASS; Metal5 straps over the logic; 4.560 mW
      - 0.174
      - 0.000
      - 0.099
@@ -582,7 +582,7 @@ the figure.
      - 2026-12-25
    * - ``repair_1`` (:doc:`repair_1`)
      - psr_top
-     - sign-off, PASS; AHB slave's reset repair; 36.026 mW
+     - sign-off, PASS; and ``--release`` PASS; AHB slave's reset repair; 36.026 mW
      - 0.168
      - 0.000
      - 0.095

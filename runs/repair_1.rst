@@ -161,6 +161,22 @@ Ten worst data pin slews at ``slow_1p08V_125C_eol`` (``make slew-report``)::
     slew: hold16065/A                     0.838 ns  driver sg13g2_sdfrbpq_2  (psr_top)
     slew: u_seq.done_seen[1]$_DFF_PN0_/SCD 0.838 ns driver sg13g2_sdfrbpq_2  (psr_top)
 
+Release bars
+------------
+
+Both levels passed ``signoff run --release`` with the locked limits present
+(partition started 19:10, ended 21:17; top started 19:16, ended 21:37, both
+slowed by the sign-off runs beside them)::
+
+    SIGNOFF PASS psr_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS psr_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+At the release bar each level's mutants run on its own bench alone: 28 of 30
+on both (93.3%, against 85%), control 20 of 20. The survivors are partition
+0 and 22 and top 5 and 29, the four whose equivalence the design review
+table argues. Branch coverage at the release bar is 99.1% (partition) and
+99.5% (top).
+
 Own checks
 ----------
 
@@ -209,8 +225,7 @@ The layout pictures are ``repair_1_part.png`` and ``repair_1_top.png``.
 What was not run
 ----------------
 
-The release bars (``--release``) of both levels were started beside the
-sign-off runs and had not ended when this record was written. The run was made in the working
+The run was made in the working
 checkout, not a clean clone, and ``scripts/compare_builds.py`` was not run
 against ``release_1_4``, since both levels changed. The single-slave hookup
 (``ahb_hready`` tied to ``ahb_hreadyout``) was not simulated on the final

@@ -11,14 +11,14 @@ placed four times in the top `psr_top`, with 18 SRAMs in all.
 <img src="runs/psr_part.png" width="240" alt="Routed psr_part">
 
 **Status: release 1.4 with two repairs, rebuilt in run `repair_1`. Both
-levels give SIGNOFF PASS, and the project's own checks pass on the same data.
+levels give SIGNOFF PASS, `signoff run --release` passes on both with the
+locked limits present, and the project's own checks pass on the same data.
 The router draws 36.026 mW on the workload run, against the goal of
 36.88 mW.** The figures below come from run `repair_1`: both levels rebuilt
 from an empty build folder in the working checkout, the partition at commit
 d68ce92 and the top's sign-off at commit 444d225, which differ only in the
 two benches (run record `repair_1`). The hand-off (`make handoff`) was
-built from that data at commit 084cfa9. The release bars (`signoff run
---release`) of both levels were still running at this commit. Pelister-SR release 1.4 in
+built from that data at commit 084cfa9. Pelister-SR release 1.4 in
 `doc/` gives the release notes of the release that this run repairs; its
 figures are those of run `release_1_4`.
 
@@ -64,7 +64,7 @@ ECOs, so no ECO script, patch or metal change was written for them.
 | Scan shift through every chain | pattern out after the chain length | 4 partition chains of 376, 376, 376 and 375; 20 top chains (16 through the partitions, and 1643, 1643, 1642 and 101) pass | `scan-shift` on `repair_1` |
 | Four-state reset, RTL and final netlists | no control output unknown | pass / pass | `reset-sim`, `reset-sim-netlist` on `repair_1` |
 | Coverage, lines and branches | >= 90% | 100% / 99.5% (partition), 100% / 99.5% (top) | sign-off `coverage` of `repair_1` |
-| Mutants caught, partition / top | >= 85%, control >= 70% | 30 of 30 / 28 of 30, control 20 of 20 on both | sign-off `mutants` of `repair_1` |
+| Mutants caught, partition / top | >= 85%, control >= 70% | 30 of 30 / 28 of 30, control 20 of 20 on both; at the release bar, own bench alone, 28 of 30 on both | sign-off `mutants` of `repair_1` |
 
 ## What is closed and what is open
 
