@@ -257,5 +257,10 @@ locked files: the physical half (``ci-physical``) passed, with the bad
 floorplan settings failing as intended and both early sign-off runs
 ``PARTIAL``. The function half stopped at its first step, because pytest was
 not installed in that shell (``.ci/run`` installs it). ``make ci-function
-CORES=4`` was then run in the same clone with pytest installed, and had not
-ended when this record was written.
+CORES=4`` was then run in the same clone with pytest installed and passed in
+85 minutes (20:15 to 21:40, beside both release runs): the model tests, the
+multiplier check and its failing case, the reset simulation and its two
+failing fault modes, the top's bench, coverage and mutants (28 of 30,
+survivors 5 and 29; 4,215 s of the run) and the partition's bench. The CI
+machine runs ``make test CORES=6`` with no other load; its time was not
+measured here.

@@ -150,6 +150,10 @@ Known weaknesses, listed plainly:
   --ignored` lists only `build/`).
 - The effective SDC files of the hand-off give capacitance in fF without a
   `set_units` line (see the integration notes, Views).
+- The bench's new reset cases lengthen the top's mutant runs: in a clean
+  clone of commit 444d225, `make ci-function CORES=4` took 85 minutes beside
+  two release runs, 70 of them in the top's bench, coverage and mutants
+  (run record `repair_1`). The CI machine's own time was not measured.
 
 ## Using the repository
 
