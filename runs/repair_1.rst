@@ -24,8 +24,9 @@ In the working checkout, from an empty build folder:
 - ``make -k own-checks`` and ``make slew-report`` on the result.
 - ``make test`` in a clean clone of commit 444d225 (see What was not run).
 
-RTL and flow did not change between the two commits; 94ced6a changed only
-the two benches, and the partition bench did not change.
+RTL and flow did not change between the two commits. Of the commits between
+them, 94ced6a changed the two top-level benches and the others the documents
+only; the partition bench did not change.
 
 AHB slave
 ---------

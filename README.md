@@ -17,7 +17,7 @@ The router draws 36.026 mW on the workload run, against the goal of
 36.88 mW.** The figures below come from run `repair_1`: both levels rebuilt
 from an empty build folder in the working checkout, the partition at commit
 d68ce92 and the top's sign-off at commit 444d225, which differ only in the
-two benches (run record `repair_1`). The hand-off (`make handoff`) was
+two benches and the documents (run record `repair_1`). The hand-off (`make handoff`) was
 built from that data at commit 084cfa9. Pelister-SR release 1.4 in
 `doc/` gives the release notes of the release that this run repairs; its
 figures are those of run `release_1_4`.
