@@ -1220,10 +1220,10 @@ while it is in reset. Drive ``ahb_hready`` from the bus interconnect, which hold
 it high while no data phase is open, so that it is high at one ``clk_fabric``
 edge or more after power-up before ``rst_fabric_n`` is released. The slave
 leaves its reset synchronizer at the second ``clk_fabric`` edge after
-``rst_fabric_n`` rises, and an access whose address phase comes earlier ends
-with ERROR. A master that the same reset releases should start its first
-transfer after that edge, as one with its own two-stage reset synchronizer
-does.
+``rst_fabric_n`` rises, and an access whose address phase comes at that edge
+or earlier ends with ERROR. A master that the same reset releases should start
+its first transfer after that edge, as one with its own two-stage reset
+synchronizer does.
 
 ``test_mode`` is a static strap, low in functional operation.
 

@@ -433,8 +433,8 @@ access is held in wait states until the router side has done it, so writes are
 not posted and an OKAY write has taken effect.
 
 Every mapped access, ``STATUS`` included, has at least one wait state. At idle,
-with the rated clocks, the data phase of a router-side access has 7 to 8 wait
-states for the top registers, 8 to 9 for the partition registers, and 10 to 11
+with the rated clocks, the data phase of a router-side access has 7 to 9 wait
+states for the top registers, 8 to 9 for the partition registers, and 9 to 11
 for tables, maps and trace words. It has more while lookups or the trace unit
 hold the port.
 
@@ -448,10 +448,11 @@ through the first fabric reset, and the first response after it is undefined.
 ``ahb_hreadyout`` is low while the fabric reset is asserted and until the slave
 leaves its reset synchronizer, at the second ``clk_fabric`` edge after
 ``rst_fabric_n`` rises. The bus can still take an address phase to the slave in
-that time. Such an access, and an access whose data phase is open when the
-fabric reset comes, ends with ERROR once the slave leaves reset. An access taken
-in reset is not made, and a write that was in progress when the reset came may
-or may not have taken effect. No access ends OKAY without effect.
+that time, up to and including that edge. Such an access, and an access whose
+data phase is open when the fabric reset comes, ends with ERROR once the slave
+leaves reset. An access taken in reset is not made, and a write that was in
+progress when the reset came may or may not have taken effect. No access ends
+OKAY without effect.
 
 Bits 31:20 of ``ahb_haddr`` are not decoded.
 
@@ -694,7 +695,8 @@ Where requests meet
      - The access ends with ERROR once the slave leaves reset. A write may or
        may not have taken effect. Every later access waits until the router
        half is idle.
-   * - An address phase that the bus takes while the slave is in reset
+   * - An address phase that the bus takes while the slave is in reset, up to
+       and including the edge at which it leaves its reset synchronizer
      - The access ends with ERROR once the slave leaves reset and is not made.
    * - Two crossbar inputs that want one output in one cycle
      - Round-robin between the inputs of that output. Order is kept within

@@ -437,12 +437,13 @@ see the change of ``router_ready`` or the busy level.
      - The AHB slave and the fabric half of the bridge are cleared. A router-side
        access in progress is completed by the router half and its response is
        discarded. An access whose data phase is open when the reset comes, and
-       one whose address phase the bus takes before the slave leaves its reset
-       synchronizer, ends with ERROR once the slave leaves reset, so no access
-       ends OKAY without effect. After the reset the fabric half holds new accesses in wait
-       states until the router half's busy level, synchronized into the fabric
-       domain and reset to busy, is low, so the old access's acknowledge can
-       never complete a new access.
+       one whose address phase the bus takes up to and including the edge at
+       which the slave leaves its reset synchronizer, ends with ERROR once the
+       slave leaves reset, so no access ends OKAY without effect. After the
+       reset the fabric half holds new accesses in wait states until the
+       router half's busy level, synchronized into the fabric domain and reset
+       to busy, is low, so the old access's acknowledge can never complete a
+       new access.
    * - Both
      - Both of the above. ``router_ready`` rises after the partitions' init
        sweeps.
